@@ -87,10 +87,16 @@ check-reset:
 	  grep "reset check passed" sim.log && [ $$status -eq 0 ] \
 	  || { echo "reset check FAILED, see $(CHECKS_BUILD)/reset/sim.log"; exit 1; }
 
+# SYNCHRONOUS RESET ASSERTION
+# Every synchronous reset is asserted on a clock edge: a reset synchronizer's output reaches one flop alone.
+check-reset-assert:
+	@$(PYTHON) $(CHECKS_DIR)/reset_assert.py --top grd_top --work $(CHECKS_BUILD)/reset_assert \
+	  $(call RTL_FILES,grd_top) $(wildcard $(SRAM_MODELS)/*.sv) $(wildcard $(CHECKS_ROOT)/tb/cells/*.sv)
+
 # ALL
-CHECK_STEPS := check-reset $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-chains-$(level) check-layout-$(level))
+CHECK_STEPS := check-reset check-reset-assert $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-chains-$(level) check-layout-$(level))
 # CI places the slice alone.
-CHECK_CI_STEPS := check-reset check-scan-grd_slice check-chains-grd_slice check-layout-grd_slice
+CHECK_CI_STEPS := check-reset check-reset-assert check-scan-grd_slice check-chains-grd_slice check-layout-grd_slice
 
 # Every step runs even after one fails, so that a run shows all that is broken.
 checks checks-ci:
@@ -100,4 +106,4 @@ checks checks-ci:
 	  else echo "checks: $$step failed"; failed=$$((failed + 1)); fi; \
 	done; echo "checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: check-reset checks checks-ci
+.PHONY: check-reset check-reset-assert checks checks-ci

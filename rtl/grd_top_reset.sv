@@ -11,6 +11,8 @@ module grd_top_reset (
 );
 
   logic core_sync_n;
+  logic bridge_sync_n;
+  logic port_sync_n;
 
   // SYNCHRONIZERS
   grd_reset_sync u_core_sync (
@@ -22,14 +24,27 @@ module grd_top_reset (
   grd_reset_sync u_bridge_sync (
     .clk       (clk),
     .rst_n_in  (reg_rst_n),
-    .rst_n_out (bridge_rst_n)
+    .rst_n_out (bridge_sync_n)
   );
 
   grd_reset_sync u_port_sync (
     .clk       (reg_clk),
     .rst_n_in  (reg_rst_n),
-    .rst_n_out (port_rst_n)
+    .rst_n_out (port_sync_n)
   );
+
+  // REGISTER PORT RESETS
+  // The synchronizers assert at once, at any moment of the clock period. One
+  // more flop makes the assertion synchronous too, so that every flop of the
+  // register port and of the crossing's core half enters reset on the same
+  // edge, and no request leaves with a partly cleared address or data.
+  always_ff @(posedge clk) begin
+    bridge_rst_n <= bridge_sync_n;
+  end
+
+  always_ff @(posedge reg_clk) begin
+    port_rst_n <= port_sync_n;
+  end
 
   // CORE RESET PIPELINE
   // Each partition registers partition_rst_n once at its input, so the top's own
