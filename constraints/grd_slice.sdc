@@ -31,7 +31,11 @@ set_output_delay {*}$inside -max $crossing_output [get_ports {psum_* scan_out*}]
 set_output_delay {*}$inside -min 0 [get_ports {psum_* scan_out*}]
 
 # FILL LANE
-# The lane comes from the top's fill port unregistered, so it carries the fill budget and the top wire.
-set fill_lane [expr {470 + $crossing_wire + $crossing_skew}]
+# The lane comes from the top's fill port unregistered, so it carries the fill budget, the top's port
+# buffer and wire, and the skew between the levels. The floorplan puts each fill port on the top edge
+# straight above its slice's lane pin (under 10 um of wire), so the top's part is its port buffer in the
+# edge strip (about 25 ps at SS) and a few ps of wire, not the 250 ps that a crossing of the spine takes.
+set fill_wire 50
+set fill_lane [expr {470 + $fill_wire + $crossing_skew}]
 set_input_delay {*}$inside -max $fill_lane [get_ports fill_data*]
 set_input_delay {*}$inside -min 0 [get_ports fill_data*]

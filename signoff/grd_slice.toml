@@ -47,7 +47,7 @@ sdc = ["constraints/grd_slice.shift.sdc", "constraints/shift.sdc"]
 [[timing.port]]
 name = ["fill_data"]
 modes = ["func"]
-input_ns = [0.0, 0.780]           # fill port budget, top wire, OCV and skew
+input_ns = [0.0, 0.580]           # fill port budget, port buffer and wire above the pin, OCV and skew
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
