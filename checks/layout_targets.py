@@ -41,8 +41,10 @@ def section(name):
 
 
 # CELL USAGE FOR THE SLVT SHARE
-# Tap cells carry no logic and stay out of the count.
-cells = [c for c in layout.components if c["master"] not in plan["macros"] and not c["master"].startswith("TAPCELL")]
+# Tap and fill cells carry no logic and stay out of the count, so that a routed layout, whose
+# fill covers every free site, is judged like a placed one.
+cells = [c for c in layout.components
+         if c["master"] not in plan["macros"] and not c["master"].startswith(("TAPCELL", "FILLER"))]
 if args.usage:
     usage = {}
     for c in cells:
