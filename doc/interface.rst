@@ -117,7 +117,10 @@ Ports
      - in
      -
      - Test mode: opens every clock gate and holds every SRAM off. Held
-       low in functional mode.
+       low in functional mode. The sample queue's register file is held off
+       too, so a word taken in test mode is not stored, and a word issued in
+       test mode is not read: ``iss_tag`` then repeats the tag of the last
+       word read before ``test_mode`` rose.
    * - ``scan_in[28:0]``
      - in
      - clk, reg_clk
@@ -315,7 +318,11 @@ alternately.
   to be filled is not free and no beats are being dropped.
 - The mode of a tile is ``CFG.MODE`` as it stands when the tile's buffer is
   reported full, a few cycles after its fill closes. To change the mode,
-  write ``CFG`` and wait for ``reg_ack`` before the tile's last beat.
+  write ``CFG`` and wait for ``reg_ack`` before the tile's last beat. A tile
+  that is already full or issuing keeps its mode. A ``CFG`` write that is
+  still in flight when a tile's last beat is taken may apply to that tile or
+  to the next one, so the host must not send the last beat before
+  ``reg_ack``.
 - The sequencer issues the current tile's words from the queue. After the
   tile-end word it waits until that tile's last result has left the block,
   releases the buffer to the fill port, and goes on with the other buffer
@@ -418,6 +425,10 @@ clock. Both clocks must run during a reset.
      - Clears the queue, the sequencer, the fill port, both buffers' full and
        free state (both free, contents kept), the pipelines and every core
        register. No result appears for a sample issued before the reset.
+       Both input streams are discarded: after the release, the fill source
+       starts again with the first beat of a tile, which goes to buffer 0,
+       and the sample source with the first word of that same tile. A beat
+       or word offered across the reset is not resumed.
        ``smp_ready`` and ``fill_tready`` are low from the third cycle after
        assertion until the release. Every core flop leaves reset in the same
        cycle. A register access in flight is performed either before the
@@ -448,5 +459,7 @@ metal-only change and differs in two points only.
   are unchanged. This change is enabled only once the fill neighbor approves
   the early release of a buffer.
 - Halo flag: ``STATUS`` bit 1 becomes ``HALO``, a sticky bit that is set when
-  an issued sample has a tap outside its tile on any axis (z only in 3D). It
-  is cleared by writing 1, like ``FILL_LEN_ERR``.
+  an issued sample (one that raises ``iss_valid``) has a tap outside its tile
+  on x or y, or in 3D on z. The z coordinate of a 2D sample and the words
+  with the no-sample flag never set it. It is cleared by writing 1, like
+  ``FILL_LEN_ERR``.

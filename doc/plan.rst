@@ -403,6 +403,10 @@ Resets
   ``reg_rst_n`` into ``reg_clk``, and ``reg_rst_n`` into ``clk`` for the
   crossing's core half. Each asserts asynchronously and releases in step with
   its clock. Their flops are the only flops with an asynchronous reset.
+- A synchronizer's output drives exactly one flop, which asserts and releases
+  the synchronous reset of its domain on a clock edge. Driven straight from
+  the synchronizer, an assertion just before an edge could clear some flops
+  of a request on that edge and the rest on the next.
 - All core logic uses synchronous reset, because no ASAP7 scan flop has an
   asynchronous reset.
 - The core reset pipeline has the same depth everywhere. The synchronizer
@@ -667,9 +671,12 @@ rewiring spare cells only. Both steppings are delivered.
 - The tile overlap sits on the sequencer's tight path. It waits for the fill
   neighbor's approval of the early buffer release.
 - In A0 a tap outside the tile already gets weight zero, so the coordinate
-  split flags every axis whose window leaves the tile. The flag of an axis
-  that the mode does not use (z in 2D) is held at zero. B1 ORs these flags
-  into a spare flop and reuses the clear decode of the other sticky bits of
+  split flags every axis whose window leaves the tile. The flags are
+  registered in cycle 2 beside ``iss_valid`` and the sample's mode. The z
+  flags are set for 2D samples too (z = 0 starts the window at -1), so B1
+  takes them only with the 3D mode, and takes any flag only with
+  ``iss_valid``, which no-sample words never raise. It ORs the result into a
+  spare flop and reuses the clear decode of the other sticky bits of
   ``STATUS``, which takes a handful of gates.
 - Each change may use at most 30 gates and three flops. Layers up to M1,
   placement and the clock tree stay frozen, and an XOR of those base layers
