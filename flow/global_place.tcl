@@ -9,7 +9,7 @@ set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_l
 set_global_routing_layer_adjustment $routing_layer_min-$routing_layer_max 0.25
 
 # FIRST PLACEMENT
-set density 0.62
+set density $::env(PNR_DENSITY)
 set scan_enable_fanout 24
 global_placement -timing_driven -density $density -random_seed $::env(PNR_SEED)
 
