@@ -437,7 +437,8 @@ clock. Both clocks must run during a reset.
    * - ``reg_rst_n``
      - 4 ``reg_clk``
      - Clears the register port and both halves of its crossing. ``reg_ack``
-       is low until the release. An access in flight is abandoned: a write
+       falls as soon as ``reg_rst_n`` is asserted and stays low until the
+       release. An access in flight is abandoned: a write
        may or may not have taken effect. Sample, fill and result traffic go on
        undisturbed, and the core registers keep their values.
 

@@ -406,7 +406,8 @@ Resets
 - A synchronizer's output drives exactly one flop, which asserts and releases
   the synchronous reset of its domain on a clock edge. Driven straight from
   the synchronizer, an assertion just before an edge could clear some flops
-  of a request on that edge and the rest on the next.
+  of a request on that edge and the rest on the next. ``reg_ack`` is masked
+  by the register port's synchronizer as well, so that it falls at once.
 - All core logic uses synchronous reset, because no ASAP7 scan flop has an
   asynchronous reset.
 - The core reset pipeline has the same depth everywhere. The synchronizer
@@ -824,6 +825,13 @@ the kernel's south-east corner (x = 83 um) to the far end of slice 3's pins
 The bank read stage starts from the SRAM's clock-to-output of 218 ps and
 setup of 50 ps, which come from a typical-only model, so its margin is an
 estimate.
+
+The fill lane is no crossing of the spine. Each ``fill_tdata`` lane enters on
+the north edge straight above its slice's pins, about 3 um from them, and
+reaches the slice through its port buffer alone. The slice therefore takes
+the fill port's budget of 470 ps, 50 ps for the port buffer and that wire,
+and 60 ps of OCV and skew, 580 ps in all, which leaves the lane's register
+about 330 ps between setup at SS and hold at FF.
 
 IR drop
 ~~~~~~~

@@ -43,6 +43,8 @@ module grd_top
   logic                  core_rst_n;
   logic                  bridge_rst_n;
   logic                  port_rst_n;
+  logic                  port_sync_n;
+  logic                  port_ack;
 
   // command from the kernel
   logic                  cmd_valid;
@@ -123,7 +125,8 @@ module grd_top
     .partition_rst_n (partition_rst_n),
     .core_rst_n      (core_rst_n),
     .bridge_rst_n    (bridge_rst_n),
-    .port_rst_n      (port_rst_n)
+    .port_rst_n      (port_rst_n),
+    .port_sync_n     (port_sync_n)
   );
 
   // KERNEL
@@ -293,6 +296,10 @@ module grd_top
   );
 
   // REGISTER PORT AND CROSSING
+  // The port's flops enter reset one edge after reg_rst_n falls, so the
+  // acknowledge is also masked by the synchronizer at once.
+  assign reg_ack = port_ack & port_sync_n;
+
   grd_top_reg_port u_reg_port (
     .reg_clk      (reg_clk),
     .rst_n        (port_rst_n),
@@ -301,7 +308,7 @@ module grd_top
     .reg_we       (reg_we),
     .reg_addr     (reg_addr),
     .reg_wdata    (reg_wdata),
-    .reg_ack      (reg_ack),
+    .reg_ack      (port_ack),
     .reg_rdata    (reg_rdata),
     .core_running (core_rst_n),
     .cross_req    (cross_req),

@@ -7,12 +7,12 @@ module grd_top_reset (
   output logic partition_rst_n,    // to every partition's rst_n port
   output logic core_rst_n,         // the top's own core logic
   output logic bridge_rst_n,       // core half of the register crossing
-  output logic port_rst_n          // register port on reg_clk
+  output logic port_rst_n,         // register port on reg_clk
+  output logic port_sync_n         // the same, asserted at once
 );
 
   logic core_sync_n;
   logic bridge_sync_n;
-  logic port_sync_n;
 
   // SYNCHRONIZERS
   grd_reset_sync u_core_sync (
