@@ -167,5 +167,87 @@ not exist yet is marked as planned.
        sources, slice 0 being the worst position (runs backend-sideways-feed:
        slice 0.53%, kernel 0.58% on VDD)
 
+Second review
+-------------
+
+A second reading of the plan against the requirements gave six more cases,
+found by reasoning and not by a run. Each was given a directed test or check
+and run on the design as it stood. The table keeps them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 30 16 36
+
+   * - No.
+     - Case
+     - Failing case
+     - Outcome
+     - Covered by
+   * - 16
+     - Table write against running samples
+     - The 64x256 tables have one port and dense 2D work reads both in every
+       cycle. A coefficient write during a tile either takes the port from a
+       sample, which then uses another row's weights, or waits for the end of
+       the tile, and a ``reg_rst_n`` pulse meanwhile could leave a stale
+       acknowledge for the next request.
+     - already handled: rows are staged in ``TBL_DATA0`` to ``TBL_DATA7`` and
+       written whole by ``TBL_CTRL`` in a cycle in which the sequencer holds
+       back one issue
+     - +test=registers: a write in a dense tile takes exactly one held cycle,
+       a racing write changes its own row alone, and ``reg_rst_n`` lands at
+       14 offsets of a table write in a running tile for each table, with the
+       next access offered in the first cycle after the release
+   * - 17
+     - One slice position fed for IR
+     - The slices sit at four different offsets to the 24 um pitch of the
+       reserved M7 bands, so one slice position's landing points can pass
+       while another's span of M6 fed from one side fails.
+     - already handled: the drop was taken at all four positions, and
+       the first slice, the worst, feeds the slice's sign-off
+     - the slice's static IR at each instance's landing points (run
+       backend-sideways-feed), and a sign-off ``ir`` run of the slice at
+       each of the four positions
+   * - 18
+     - Register reset asserted between edges
+     - The synchronizers of ``reg_rst_n`` assert at once and drove the
+       synchronous resets of the crossing's core half directly. An assertion
+       just before an edge could clear some address flops on that edge while
+       the request flop stayed set until the next, so the kernel took a write
+       to a partly cleared address.
+     - fixed: one more flop after each synchronizer asserts the reset on a
+       clock edge, and ``reg_ack`` is masked at once
+     - the reset assertion check of ``checks/``, which failed on the
+       previous RTL (two resets, nine loads each) and passes now
+   * - 19
+     - Core reset with sources that resume
+     - A core reset in mid-tile clears the fill port and the queue, but a
+       source that only follows the ready signals resumes where it stopped,
+       so the rest of one tile closes as a tile and every later tile is paired
+       with the wrong samples.
+     - fixed in the specification: a core reset discards both streams, and
+       both sources restart at the first beat and first word of the same tile
+     - +test=resets, with the reset landing while one tile issues and the
+       next one fills, in 2D and in 3D
+   * - 20
+     - Mode of a tile
+     - Neither the sample word nor the fill stream carries a mode, so a mode
+       write could act at once on the remaining samples of a running tile or
+       arrive too late for the next tile.
+     - already handled: a tile takes ``CFG.MODE`` as it stands when its
+       buffer is reported full, and the host writes it before the tile's last
+       beat, so a running or full tile keeps its mode
+     - +test=backtoback, with a mode write acknowledged while one tile issues
+       and the next is already full
+   * - 21
+     - B1 halo flag set by 2D samples
+     - A 2D sample has z = 0, whose window starts at -1, so an OR of all
+       axis flags would set the halo bit for samples well inside the tile,
+       and a no-sample word with zero coordinates would set it too.
+     - not built yet: B1 takes the z flags only in 3D and any flag only with
+       ``iss_valid``, which A0 registers in the same cycle as the flags
+     - planned: the B1 sign-off bench with a 2D sample inside the tile at
+       z = 0 and a no-sample word at zero coordinates, neither of which may
+       set ``HALO``
+
 Later work that changes the architecture is reviewed in the same way before
-it lands, and its findings are added to this table.
+it lands, and its findings are added to these tables.

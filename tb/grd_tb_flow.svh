@@ -51,6 +51,7 @@
   longint last_take_cycle = -100;
   longint last_iss_cycle = -100;
   bit last_iss_3d = 1'b0;
+  logic [15:0] last_iss_tag = '0;
   longint checked_results = 0;
   longint table_race_samples = 0;        // issued while a table write was in flight
   int queue_size_history [3] = '{0, 0, 0};
@@ -123,6 +124,7 @@
   bit res_hold_known = 1'b0;
   logic [63:0] res_hold = '0;
   bit monitors_on = 1'b0;
+  bit outputs_undefined = 1'b0;         // from a test mode with traffic until the next core reset
 
   always @(negedge rst_n) begin
     reset_assert_cycle = cycle;
@@ -163,6 +165,7 @@
     last_take_cycle = -100;
     last_iss_cycle = -100;
     last_iss_3d = 1'b0;
+    outputs_undefined = 1'b0;
     core_registers_reset();
   endfunction
 
@@ -197,7 +200,7 @@
   function automatic void sample_taken(logic [63:0] word);
     taken_t entry;
     progress();
-    if (!rst_n) return;
+    if (!rst_n || outputs_undefined) return;
     if (taken_queue.size() - leading_no_sample() - int'(ISSUE_TO_STROBE) >= QUEUE_WORDS) begin
       fail($sformatf("sample %h taken with the queue full", word));
     end
@@ -314,6 +317,45 @@
     end
   endfunction
 
+  // Test mode also holds the queue's register file off, so a word issued then is not read and
+  // its strobe repeats the tag of the last word read before.
+  longint test_mode_rise_cycle = 0;
+  logic [15:0] held_tag = '0;
+  int held_strobes = 0;
+
+  task automatic held_tag_monitor();
+    longint issue_cycle;
+    logic [15:0] own_tag;
+    bit own;
+
+    if (test_mode !== 1'b1 || iss_valid !== 1'b1) return;
+    progress();
+    issue_cycle = cycle - ISSUE_TO_STROBE;
+    while (taken_queue.size() > 0 && is_no_sample(taken_queue[0].word)) void'(taken_queue.pop_front());
+    own = taken_queue.size() > 0;
+    own_tag = own ? taken_queue[0].word[63:48] : 'x;
+
+    // issued before the rise, so read as usual
+    if (issue_cycle < test_mode_rise_cycle) begin
+      if (!own || iss_tag !== own_tag) fail($sformatf("iss_tag %h in test mode, its word has tag %h", iss_tag, own_tag));
+      if (own) void'(taken_queue.pop_front());
+      held_tag = iss_tag;
+      return;
+    end
+
+    // The rise falls inside this issue cycle, so the word may have been read or not.
+    if (issue_cycle == test_mode_rise_cycle && own && iss_tag === own_tag) begin
+      void'(taken_queue.pop_front());
+      held_tag = iss_tag;
+      return;
+    end
+
+    held_strobes++;
+    if (iss_tag !== held_tag) begin
+      fail($sformatf("iss_tag %h in test mode, expected %h, the tag of the last word read before", iss_tag, held_tag));
+    end
+  endtask
+
   // ISSUE MONITOR
   task automatic issue_monitor();
     taken_t entry;
@@ -323,6 +365,10 @@
     int number;
     int position;
 
+    if (outputs_undefined) begin
+      held_tag_monitor();
+      return;
+    end
     if (!monitors_on || iss_valid !== 1'b1) return;
     progress();
     while (taken_queue.size() > 0 && is_no_sample(taken_queue[0].word)) void'(taken_queue.pop_front());
@@ -335,6 +381,7 @@
     number = entry.tile;
     issue_cycle = cycle - ISSUE_TO_STROBE;
     iss_count++;
+    last_iss_tag = iss_tag;
     if (iss_tag !== entry.word[63:48]) begin
       fail($sformatf("iss_tag %h, expected %h", iss_tag, entry.word[63:48]));
     end
@@ -386,7 +433,7 @@
     bit match;
     longint latency;
 
-    if (!monitors_on) return;
+    if (!monitors_on || outputs_undefined) return;
     // the open clock gates reload the result word in test mode
     if (!rst_n || test_mode) res_hold_known = 1'b0;
     else if (!res_hold_known) begin
@@ -458,7 +505,7 @@
       end
       return;
     end
-    if (!core_settled()) return;
+    if (!core_settled() || outputs_undefined) return;
 
     // queue room
     queue_size_history[2] = queue_size_history[1];
@@ -481,7 +528,7 @@
   // No output is judged before the first reset has reached every flop, which from an unknown
   // start takes one more edge than from an assertion.
   task automatic unknown_monitor();
-    if (!monitors_on) return;
+    if (!monitors_on || outputs_undefined) return;
     if ($isunknown({smp_ready, iss_valid, fill_tready, res_valid})) begin
       fail($sformatf("unknown control output: smp_ready %b iss_valid %b fill_tready %b res_valid %b", smp_ready,
                      iss_valid, fill_tready, res_valid));

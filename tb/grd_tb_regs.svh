@@ -358,7 +358,10 @@
     end
     if (addr == ADDR_TBL_CTRL) begin
       table_history[table_history.size() - 1].cycle_ack = cycle;
-      if (uncertain) table_known[access.wdata[8]][access.wdata[5:0]] = 1'b0;
+      // a row rewritten with its own contents is known either way
+      if (uncertain && table_history[table_history.size() - 1].old_value !== table_rows[access.wdata[8]][access.wdata[5:0]]) begin
+        table_known[access.wdata[8]][access.wdata[5:0]] = 1'b0;
+      end
     end
     if (addr == ADDR_STATUS && access.wdata[STATUS_FILL_LEN_ERR]) begin
       length_clear_open = 1'b0;

@@ -131,6 +131,94 @@
       end
     endtask
 
+    // Tile N issues while tile N + 1 fills, and the reset lands near the middle of that fill.
+    // After the release both sources start again with one tile, which goes to buffer 0.
+    bit stale_tags [logic [15:0]];
+    bit watch_stale = 1'b0;
+
+    task automatic watch_stale_results();
+      // judged from the third cycle after assertion, as the model's flush
+      @(negedge rst_n);
+      do @(negedge clk); while (cycle < reset_assert_cycle + 3);
+      while (watch_stale) begin
+        if (res_valid === 1'b1 && stale_tags.exists(res_data[15:0])) begin
+          fail($sformatf("result %h for a word issued before the core reset", res_data));
+        end
+        @(negedge clk);
+      end
+    endtask
+
+    task automatic core_reset_fill_ahead(bit mode_3d);
+      int number;
+      int target;
+      int samples;
+      longint checked;
+      bit smp_seen;
+      bit fill_seen;
+
+      if (mode_3d) stimulus.push_mode(1'b1);
+      number = fill_tile;
+      stimulus.push_fill(TILE_BEATS, 0, 0);
+      stimulus.push_random_samples(mode_3d, mode_3d ? 300 : 1200, 1'b1, 0);
+      stimulus.push_fill(TILE_BEATS, 0, 1);
+      stimulus.push_random_samples(mode_3d, 40, 1'b1, 0);
+      target = 450 + random_below(100);
+      while (!(fill_tile == number + 1 && fill_beat >= target)) @(posedge clk);
+      if (!tiles[number].any_issue || tiles[number].issued >= tiles[number].words) begin
+        fail($sformatf("bench: tile %0d was not issuing at the core reset", number));
+      end
+
+      // no word offered so far may give a result after the reset
+      stale_tags.delete();
+      foreach (expected_queue[n]) stale_tags[expected_queue[n].result[0][15:0]] = 1'b1;
+      foreach (taken_queue[n]) stale_tags[taken_queue[n].word[63:48]] = 1'b1;
+      foreach (stimulus.sample_queue[n]) stale_tags[stimulus.sample_queue[n][63:48]] = 1'b1;
+      if (sample_held) stale_tags[smp_data[63:48]] = 1'b1;
+      watch_stale = 1'b1;
+      fork
+        watch_stale_results();
+      join_none
+
+      #(period_ns * random_below(1000) * 0.001);
+      $display("INFO core reset at cycle %0d: tile %0d issued %0d of %0d, tile %0d at beat %0d, %s", cycle, number,
+               tiles[number].issued, tiles[number].words, number + 1, fill_beat, mode_3d ? "3D" : "2D");
+      samples = 0;
+      fork
+        core_reset(8);
+        begin
+          wait_cycles(4);
+          drop_traffic();
+          if (mode_3d) stimulus.push_mode(1'b1);
+          for (int round = 0; round < 2; round++) begin
+            stimulus.push_fill(TILE_BEATS, 0, round + 1);
+            stimulus.push_random_samples(mode_3d, mode_3d ? 30 : 60, 1'b1, 5);
+            samples += mode_3d ? 30 : 60;
+          end
+        end
+      join
+
+      // both ready outputs up within the limit
+      checked = checked_results;
+      smp_seen = 1'b0;
+      fill_seen = 1'b0;
+      do begin
+        @(negedge clk);
+        if (smp_ready) smp_seen = 1'b1;
+        if (fill_tready) fill_seen = 1'b1;
+      end while (cycle - reset_release_cycle < READY_RISE_LIMIT);
+      if (!smp_seen || !fill_seen) begin
+        fail($sformatf("smp_ready %b fill_tready %b within %0d cycles of the core reset release", smp_seen, fill_seen,
+                       READY_RISE_LIMIT));
+      end
+
+      wait_idle();
+      watch_stale = 1'b0;
+      if (checked_results - checked != samples) begin
+        fail($sformatf("%0d results after the core reset, %0d samples offered", checked_results - checked, samples));
+      end
+      if (!cfg_known || cfg_mode) reg_write(ADDR_CFG, 32'd0);
+    endtask
+
     task automatic test_resets();
       logic [31:0] rdata;
       int id;
@@ -144,6 +232,10 @@
       core_reset_in_traffic(1300 + random_below(400), 1'b0, 2);
       core_reset_in_traffic(1100 + random_below(200), 1'b1, 0);
       core_reset_in_traffic(2000 + random_below(300), 1'b1, 2);
+
+      // core reset with the fill a tile ahead of compute
+      core_reset_fill_ahead(1'b0);
+      core_reset_fill_ahead(1'b1);
 
       // core reset in each cycle of a core register access
       for (int offset = 0; offset < 44; offset++) begin
@@ -228,6 +320,7 @@
 
     task automatic test_tlast();
       logic [63:0] words [$];
+      int number;
       load_tables(3, 3, 0);
 
       // two whole tiles, with tlast on beat 1,023
@@ -312,6 +405,38 @@
       core_reset(8);
       while (!core_settled()) @(posedge clk);
       reg_check(ADDR_COUNT);
+
+      // Test mode in a dense tile with the queue full: the queue is neither written nor read, so
+      // every word issued then repeats the last tag read before. The other outputs are left
+      // unjudged up to a core reset, and the tile after it is checked as usual.
+      number = fill_tile;
+      stimulus.push_fill(TILE_BEATS, 0, 0);
+      stimulus.push_random_samples(1'b0, 400, 1'b1, 0);
+      while (!(tiles.exists(number) && tiles[number].issued >= 100)) @(posedge clk);
+      if (taken_queue.size() < QUEUE_WORDS - 4) fail($sformatf("bench: %0d words queued at test mode", taken_queue.size()));
+      held_strobes = 0;
+      set_test_mode(1'b1);
+      outputs_undefined = 1'b1;
+      test_mode_rise_cycle = cycle;
+      held_tag = last_iss_tag;
+      wait_cycles(30 + random_below(30));
+      set_test_mode(1'b0);
+      $display("INFO test mode from cycle %0d to %0d: %0d issue strobes repeated tag %h", test_mode_rise_cycle, cycle,
+               held_strobes, held_tag);
+      if (held_strobes == 0) fail("no iss_valid for a word issued in test mode");
+      wait_cycles(10);
+      fork
+        core_reset(8);
+        begin
+          wait_cycles(4);
+          drop_traffic();
+          stimulus.push_fill(TILE_BEATS, 0, 1);
+          stimulus.push_random_samples(1'b0, 40, 1'b1, 5);
+        end
+      join
+      while (!core_settled()) @(posedge clk);
+      if (outputs_undefined) fail("bench: the core reset did not flush the model");
+      reg_check(ADDR_COUNT);
     endtask
 
     // The middle beats are offered with test_mode high, with quiet cycles on either side.
@@ -342,9 +467,43 @@
     endtask
 
     // BACK-TO-BACK TILES
+    // Tile N issues and tile N + 1 is full when the CFG write to the other mode is acknowledged,
+    // so N + 1 keeps the mode of N and N + 2, filled after reg_ack, takes the new one.
+    task automatic mode_change_ahead(inout int arranged);
+      bit old_mode;
+      int number;
+      int id;
+
+      old_mode = cfg_mode;
+      number = fill_tile;
+      stimulus.push_fill(4 + random_below(60), 0, random_below(3));
+      stimulus.push_random_samples(old_mode, old_mode ? 150 : 600, 1'b1, 0);
+      stimulus.push_fill(4 + random_below(60), 0, random_below(3));
+      stimulus.push_random_samples(old_mode, old_mode ? 20 : 60, 1'b1, 0);
+      while (!(tiles.exists(number + 1) && tiles[number + 1].closed)) @(posedge clk);
+      wait_cycles(int'(STATUS_SLACK));
+
+      id = reg_post(1'b1, ADDR_CFG, {31'd0, !old_mode});
+      while (reg_accesses[id].cycle_ack == 0) @(posedge clk);
+      if (tiles[number].any_issue && !(tiles[number].end_taken && tiles[number].issued == tiles[number].words) &&
+          !tiles[number + 1].any_issue && reg_accesses[id].cycle_ack > tiles[number + 1].close_cycle + STATUS_SLACK) begin
+        arranged++;
+      end
+      reg_wait(id);
+
+      stimulus.push_fill(4 + random_below(60), 0, random_below(3));
+      stimulus.push_random_samples(!old_mode, old_mode ? 60 : 20, 1'b1, 0);
+      wait_idle();
+      if (tiles[number + 1].mode_3d != old_mode || tiles[number + 2].mode_3d == old_mode) begin
+        fail($sformatf("bench: tiles %0d and %0d closed in modes %b and %b", number + 1, number + 2,
+                       tiles[number + 1].mode_3d, tiles[number + 2].mode_3d));
+      end
+    endtask
+
     // Short fills over primed buffers keep compute the bottleneck while the mode alternates.
     task automatic test_backtoback();
       bit mode_3d;
+      int arranged;
       load_tables(4, 4, -1);
       stimulus.push_fill(TILE_BEATS, 0, 1);
       stimulus.push_random_samples(1'b0, 30, 1'b1, 0);
@@ -364,6 +523,12 @@
                    tiles[number].first_issue_cycle - tiles[number - 1].last_result_cycle, number - 1);
         end
       end
+
+      // mode change while a tile runs, both ways
+      arranged = 0;
+      for (int round = 0; round < 4; round++) mode_change_ahead(arranged);
+      $display("INFO mode change with the next tile full: %0d of 4 rounds", arranged);
+      if (arranged == 0) fail("no CFG write was acknowledged with tile N issuing and tile N + 1 full");
     endtask
 
     // REGISTERS
@@ -379,6 +544,104 @@
       end
       stimulus.push_samples(words, 1'b1, 0);
     endfunction
+
+    // Words for one open 2D tile on fixed rows, kept ahead of the sample driver.
+    function automatic void top_up_row_samples(int x_row, int yz_row);
+      logic [63:0] word;
+      while (stimulus.sample_queue.size() < 400) begin
+        word = stimulus.random_sample(1'b0);
+        word[9:4] = 6'(x_row);
+        word[25:20] = 6'(yz_row);
+        stimulus.sample_queue.push_back(word);
+      end
+    endfunction
+
+    // REGISTER PORT RESET IN A TABLE WRITE
+    // Each write puts back the contents that the row holds, so the tables are the same whether
+    // the abandoned write took effect or not. The access after the release reads a register
+    // whose value is not zero, which tells its own answer from a stale write acknowledge.
+    task automatic table_write_port_reset(int x_row, int yz_row);
+      int number;
+      int id;
+      int next_id;
+      int row;
+      int k;
+      int writes;
+      int edges;
+      int shortest;
+      int longest;
+      longint gaps;
+      logic [6:0] addr;
+      logic [31:0] expected;
+      real span;
+
+      number = fill_tile;
+      stimulus.push_fill(64, 0, 0);
+      top_up_row_samples(x_row, yz_row);
+      while (!(tiles.exists(number) && tiles[number].issued >= 40)) @(posedge clk);
+
+      // an undisturbed rewrite gives the length of the access
+      stage_row(table_rows[0][x_row]);
+      id = reg_post(1'b1, ADDR_TBL_CTRL, {23'd0, 1'b0, 2'b00, 6'(x_row)});
+      reg_wait(id);
+      writes = 1;
+      span = (reg_accesses[id].time_ack - reg_accesses[id].time_req) / (2 * REG_HALF_NS);
+      edges = 2 * $rtoi(span) + 4;
+      shortest = 1000;
+      longest = 0;
+
+      for (int table_sel = 0; table_sel < 2; table_sel++) begin
+        row = table_sel ? yz_row : x_row;
+        for (int offset = 0; offset < edges; offset++) begin
+          top_up_row_samples(x_row, yz_row);
+          if (!table_known[table_sel][row]) fail($sformatf("bench: table %0d row %0d is not known", table_sel, row));
+          stage_row(table_rows[table_sel][row]);
+          id = reg_post(1'b1, ADDR_TBL_CTRL, {23'd0, 1'(table_sel), 2'b00, 6'(row)});
+          writes++;
+          while (reg_accesses[id].time_req == 0) @(posedge reg_clk);
+          repeat (offset / 2) @(posedge reg_clk);
+          if (offset % 2 == 1) @(negedge reg_clk);
+          #0.3;
+          if (cycle - last_iss_cycle > 4) fail("bench: no dense traffic at the register port reset");
+
+          k = (offset + table_sel) % 8;
+          while (core_value[ADDR_TBL_DATA + 7'(k)] == 0) k = (k + 1) % 8;
+          addr = offset % 4 == 3 ? ADDR_STATUS : ADDR_TBL_DATA + 7'(k);
+          expected = core_value[addr];
+          fork
+            reg_reset(4);
+            begin
+              #1.0;
+              next_id = reg_post(1'b0, addr, 32'd0);
+            end
+          join
+          reg_wait(next_id);
+
+          // first cycle after the release, not early, and its own answer
+          if (reg_accesses[next_id].time_req > reg_reset_release_time + 2 * REG_HALF_NS) begin
+            fail("register access after the register port reset was not started in its first cycle");
+          end
+          // The acknowledge of a core access crosses a synchronizer, so it takes two reg_clk edges at least.
+          span = (reg_accesses[next_id].time_ack - reg_accesses[next_id].time_req) / (2 * REG_HALF_NS);
+          if ($rtoi(span + 0.5) < shortest) shortest = $rtoi(span + 0.5);
+          if ($rtoi(span + 0.5) > longest) longest = $rtoi(span + 0.5);
+          if (span < 1.99) begin
+            fail($sformatf("reg_ack for %h rose %0.1f reg_clk cycles after reg_req, after a register port reset", addr, span));
+          end
+          if (addr != ADDR_STATUS && reg_accesses[next_id].rdata !== expected) begin
+            fail($sformatf("read %h after a register port reset gave %h, expected %h", addr, reg_accesses[next_id].rdata,
+                           expected));
+          end
+        end
+      end
+
+      stimulus.sample_queue.push_back(stimulus.no_sample_word(1'b1));
+      wait_idle();
+      gaps = tiles[number].last_issue_cycle - tiles[number].first_issue_cycle + 1 - tiles[number].issued;
+      $display("INFO table writes and register port resets: %0d offsets, %0d writes, %0d held cycles, read after the release %0d to %0d reg_clk cycles",
+               2 * edges, writes, gaps, shortest, longest);
+      if (gaps > writes) fail($sformatf("dense 2D tile with %0d table writes issued with %0d held cycles", writes, gaps));
+    endtask
 
     task automatic test_registers();
       logic [31:0] rdata;
@@ -522,6 +785,8 @@
         gaps = tiles[number].last_issue_cycle - tiles[number].first_issue_cycle + 1 - tiles[number].issued;
         if (gaps != 1) fail($sformatf("dense 2D tile with one table write issued with %0d held cycles", gaps));
       end
+
+      table_write_port_reset(x_row, yz_row);
 
       // Register accesses while the core is in reset wait for the release, except the local ones.
       fork
