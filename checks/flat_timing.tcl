@@ -171,6 +171,24 @@ if {$view eq "flat"} {
   foreach pair [lrange [lsort -real -decreasing -index 0 [lmap p $::pairs {lset p 0 [expr {abs([lindex $p 0])}]; set p}]] 0 9] {
     puts "crossing skew: $pair"
   }
+  # Per partition, the skew range of the pairs into it and out of it.
+  foreach {instance level} $partitions {
+    foreach direction {into out_of} {
+      set values {}
+      foreach pair $::pairs {
+        lassign $pair skew start end
+        set inside [expr {$direction eq "into" ? [string match $instance/* $end] : [string match $instance/* $start]}]
+        if {$inside} {
+          lappend values $skew
+        }
+      }
+      if {[llength $values] > 0} {
+        set values [lsort -real $values]
+        puts [format "crossing skew %s %s: %d pairs, %.1f to %.1f ps" $direction $instance [llength $values] \
+          [lindex $values 0] [lindex $values end]]
+      }
+    }
+  }
   set arrivals [lsort -real [dict values $registers]]
   puts $out [format "skew %.1f %d %.1f %.1f %s" $worst_skew [dict size $registers] [lindex $arrivals 0] [lindex $arrivals end] $worst_pair]
 }

@@ -29,6 +29,39 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew 1
   -sink_clustering_size 32 -sink_clustering_max_diameter 50 -apply_ndr none
 detailed_placement
 
+# PARTITION CLOCK DELAY
+# Buffers go in front of a partition's clock pin until its late arrival at the
+# slow corner has grown by the delay asked for it.
+set delay_buffer BUFx12f_ASAP7_75t_SL
+set scene [[lindex [sta::scenes] 0] name]
+proc pin_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene $::scene -digits 1 [get_pins $pin]}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    fail "no clock arrival at $pin"
+  }
+  return $late
+}
+set delay_count 0
+foreach entry $::env(PNR_CLOCK_PIN_DELAY) {
+  lassign [split $entry :] instance delay
+  estimate_parasitics -placement
+  set start [pin_arrival $instance/clk]
+  set added 0
+  while {[pin_arrival $instance/clk] - $start < $delay - 5 && $added < 6} {
+    set box [[[$block findInst $instance] findITerm clk] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $instance/clk] -location [list $x $y] \
+      -buffer_name clock_delay_$delay_count -net_name clock_delay_net_$delay_count
+    incr delay_count
+    incr added
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts [format "clock delay: %s/clk %.1f ps later with %d buffers (%s ps asked)" $instance \
+    [expr {[pin_arrival $instance/clk] - $start}] $added $delay]
+}
+
 # PORT BUFFERS
 # Every switching port but the clocks meets a buffer or an inverter first, also
 # where it leads to a partition pin or a synchronizer flop. The buffer is put

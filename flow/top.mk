@@ -9,10 +9,16 @@ TOP_VIEW_FILES := $(foreach corner,ss ff,$(subst %,$(corner),$(TOP_VIEW_LIBS))) 
 ROUTE_MARKERS_ALLOWED_grd_top ?= 0
 TOP_PARTITION_GDS := $(BUILD)/grd_kernel/pnr/9_final.gds $(BUILD)/grd_slice/pnr/9_final.gds
 
+# Extra clock delay at each partition's clock pin, in ps at SS, on top of the tree's own
+# balance. The tree balances a pin to the insertion delay of the partition's view, but flat
+# timing finds the top's own registers 19 ps after the kernel's and 26 to 44 ps after the
+# slices' (run top-clock-balance), against 30 ps of skew allowed at the crossings.
+CLOCK_PIN_DELAY ?= u_kernel:15 u_slice0:35 u_slice1:22 u_slice2:22 u_slice3:22
+
 PNR_TOP_SETTINGS ?= $(ROOT_DIR)/tools/pnr_top.tcl
 grd_top_backend_env := PNR_CORNERS='$(REPAIR_CORNERS)' PNR_MACRO_LIBS= PNR_VIEW_LIBS='$(TOP_VIEW_LIBS)' \
-  PNR_TOP_SETTINGS=$(PNR_TOP_SETTINGS)
-grd_top_backend_settings := $(grd_top_settings) $(REPAIR_CORNERS)
+  PNR_TOP_SETTINGS=$(PNR_TOP_SETTINGS) PNR_CLOCK_PIN_DELAY='$(CLOCK_PIN_DELAY)'
+grd_top_backend_settings := $(grd_top_settings) $(REPAIR_CORNERS) $(CLOCK_PIN_DELAY)
 grd_top_backend_common := $(grd_top_common) $(FLOW_DIR)/common_top.tcl $(PNR_TOP_SETTINGS) $(TOP_VIEW_FILES)
 
 $(grd_top_dir)/6_cts.inputs: $(grd_top_dir)/5_dpl.odb FORCE
