@@ -105,6 +105,25 @@ $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 
 early: $(foreach level,$(LEVELS),early-$(level))
 
+# SLICE IR AT EACH POSITION
+# The slices sit at four offsets to the top's M7 straps. The slice's drop is judged with the
+# landing points of each instance, from the routed top and slice.
+SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
+
+ir-slices:
+	@mkdir -p $(BUILD)/ir
+	@for instance in $(SLICE_INSTANCES); do \
+	  $(PYTHON) flow/partition_feed_points.py --top-def $(BUILD)/grd_top/pnr/9_final.def --instance $$instance \
+	    --partition-def $(BUILD)/grd_slice/pnr/9_final.def --config signoff/grd_slice.toml \
+	    --out $(BUILD)/ir/grd_slice_$$instance.toml || exit 1; \
+	done
+	@status=0; for instance in $(SLICE_INSTANCES); do \
+	  $(SIGNOFF) run $(BUILD)/ir/grd_slice_$$instance.toml -j 2 --only ir -v -D build=$(BUILD) \
+	    --out $(BUILD)/signoff/grd_slice.ir_$$instance > $(BUILD)/ir/$$instance.log 2>&1; \
+	  grep -E "^(PASS|FAIL) +ir|drop/" $(BUILD)/ir/$$instance.log | sed "s/^/$$instance: /"; \
+	  grep -q "^PASS  *ir" $(BUILD)/ir/$$instance.log || status=1; \
+	done; exit $$status
+
 # BENCH
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
@@ -125,5 +144,5 @@ ci:
 	  else echo "ci: $$step failed"; failed=$$((failed + 1)); fi; \
 	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: synth eq-grd_slice early bench ci FORCE
+.PHONY: synth eq-grd_slice early ir-slices bench ci FORCE
 FORCE:
