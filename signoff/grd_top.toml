@@ -14,9 +14,9 @@ gds = "$build/grd_top/pnr/9_final.gds"
 # SUPPLY
 # The top is fed where a chip M8 grid at 24 um pitch would cross its M7 straps,
 # as the floorplan's feed point script gives them. Each partition draws the power
-# of its own workload run, which its whole run does not report yet.
+# that its own whole sign-off run reports for the workload.
 [power]
-macro_mw.grd_slice = 44.1
+macro_mw.grd_slice = 44.3
 macro_mw.grd_kernel = 25.6
 sources.VDD = [
   ["M7", 7.196, 6.000], ["M7", 14.196, 6.000], ["M7", 31.196, 6.000], ["M7", 38.196, 6.000], ["M7", 55.196, 6.000], ["M7", 62.196, 6.000], ["M7", 79.196, 6.000], ["M7", 86.196, 6.000],
