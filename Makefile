@@ -124,6 +124,12 @@ ir-slices:
 	  grep -q "^PASS  *ir" $(BUILD)/ir/$$instance.log || status=1; \
 	done; exit $$status
 
+# SIGN-OFF EXCERPTS
+# The committed excerpt of a level's last whole run: make excerpt-grd_top RUN=name-in-the-run-table
+excerpt-%:
+	@test -n "$(RUN)" || { echo "excerpt: name the run with RUN="; exit 1; }
+	$(PYTHON) flow/signoff_excerpt.py $(BUILD)/signoff/$*/report.json --run $(RUN) > doc/signoff/$*.txt
+
 # BENCH
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 

@@ -1,42 +1,42 @@
 name,figure,value
-grd_kernel,bench_cycles,9105
+grd_kernel,bench_cycles,9120
 grd_kernel,bench_latency_2d_max,14
 grd_kernel,bench_latency_2d_min,14
 grd_kernel,bench_latency_3d_max,20
 grd_kernel,bench_latency_3d_min,20
 grd_kernel,bench_samples_per_cycle_2d,1
 grd_kernel,bench_samples_per_cycle_3d,0.25
-grd_kernel,cell_area_um2,1715.48
+grd_kernel,cell_area_um2,1731.94
 grd_kernel,core_area_um2,8727.47
 grd_kernel,die_area_um2,8932.41
 grd_kernel,excepted_endpoints,0
 grd_kernel,exceptions,2
 grd_kernel,hold_slack_ns,0.008475
 grd_kernel,period_ns,0.943
-grd_kernel,power_mw,25.5648
+grd_kernel,power_mw,25.568
 grd_kernel,setup_slack_ns,0.030231
 grd_kernel,synth_cells,9306
 grd_kernel,timed_endpoints,10048
 grd_kernel,wire_length_um,94175.6
-grd_slice,bench_cycles,9105
+grd_slice,bench_cycles,9120
 grd_slice,bench_latency_2d_max,14
 grd_slice,bench_latency_2d_min,14
 grd_slice,bench_latency_3d_max,20
 grd_slice,bench_latency_3d_min,20
 grd_slice,bench_samples_per_cycle_2d,1
 grd_slice,bench_samples_per_cycle_3d,0.25
-grd_slice,cell_area_um2,1527.69
+grd_slice,cell_area_um2,1518.07
 grd_slice,core_area_um2,7601.72
 grd_slice,die_area_um2,7795.34
 grd_slice,excepted_endpoints,0
 grd_slice,exceptions,2
-grd_slice,hold_slack_ns,0.003429
+grd_slice,hold_slack_ns,0.002047
 grd_slice,period_ns,0.943
-grd_slice,power_mw,44.1303
-grd_slice,setup_slack_ns,0.001222
-grd_slice,synth_cells,9014
+grd_slice,power_mw,44.285
+grd_slice,setup_slack_ns,0.044101
+grd_slice,synth_cells,8995
 grd_slice,timed_endpoints,5698
-grd_slice,wire_length_um,64729.7
+grd_slice,wire_length_um,65793.4
 grd_top,bench_cycles,9105
 grd_top,bench_latency_2d_max,14
 grd_top,bench_latency_2d_min,14
