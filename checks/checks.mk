@@ -21,7 +21,10 @@ SRAM_MODELS := $(CHECKS_ROOT)/tb/macros
 RTL_FILES = $(addprefix $(CHECKS_ROOT)/,$(call design_files,$(1)))
 
 placed_dir = $(abspath $(BUILD))/$(1)/pnr
-placed_netlist = $(call placed_dir,$(1))/4_gpl.v
+# Scan is judged on the routed netlist where the layout has been carried through, and on the
+# placed one in CI, which places the slice alone.
+CHECK_NETLIST_STAGE ?= 9_final
+placed_netlist = $(call placed_dir,$(1))/$(CHECK_NETLIST_STAGE).v
 placed_def = $(call placed_dir,$(1))/5_dpl.def
 placed_settings = $(call placed_dir,$(1))/settings.json
 level_inputs = $(call placed_netlist,$(1)) $(call placed_def,$(1)) $(call placed_settings,$(1)) \
@@ -102,7 +105,8 @@ CHECK_CI_STEPS := check-reset check-reset-assert check-scan-grd_slice check-chai
 checks checks-ci:
 	@passed=0; failed=0; for step in $(if $(filter checks-ci,$@),$(CHECK_CI_STEPS),$(CHECK_STEPS)); do \
 	  echo "checks: $$step"; \
-	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step \
+	    $(if $(filter checks-ci,$@),CHECK_NETLIST_STAGE=4_gpl); then passed=$$((passed + 1)); \
 	  else echo "checks: $$step failed"; failed=$$((failed + 1)); fi; \
 	done; echo "checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
