@@ -44,8 +44,12 @@ $(grd_top_dir)/9_final.odb: $(grd_top_dir)/9_final.inputs
 $(grd_top_dir)/9_final.def: $(grd_top_dir)/9_final.odb
 
 # GDS
-# The partitions' merged GDS go in as cells, beside the kit's.
-$(grd_top_dir)/9_final.gds: $(grd_top_dir)/9_final.def $(CELL_GDS) $(TOP_PARTITION_GDS)
+# The partitions' merged GDS go in as cells, beside the kit's. Like every stage it reruns when
+# the content of its inputs changes: the DEF is rewritten by the final stage without a rule of
+# its own, so a date alone would leave a GDS of the previous layout.
+$(grd_top_dir)/9_final_gds.inputs: $(grd_top_dir)/9_final.odb $(TOP_PARTITION_GDS) FORCE
+	@$(call digest,$@,$(grd_top_dir)/9_final.def $(PLATFORM_DIR)/KLayout/asap7.lyt $(CELL_GDS) $(TOP_PARTITION_GDS),$(GDS_ALLOW_EMPTY))
+$(grd_top_dir)/9_final.gds: $(grd_top_dir)/9_final_gds.inputs
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(grd_top_dir)/klayout.lyt --reference-dir $(grd_top_dir) --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(call macro_lefs,grd_top)
