@@ -211,14 +211,14 @@ name = "grd_kernel"
 lef = "$build/grd_kernel/views/grd_kernel.lef"
 gds = "$build/grd_kernel/pnr/9_final.gds"
 lib = { slow = "$build/grd_kernel/views/grd_kernel_ss.lib", typical = "$build/grd_kernel/views/grd_kernel_tt.lib", fast = "$build/grd_kernel/views/grd_kernel_ff.lib" }
-report = "$build/signoff/grd_kernel.full/report.json"
+report = "$build/signoff/grd_kernel/report.json"
 
 [[macro]]
 name = "grd_slice"
 lef = "$build/grd_slice/views/grd_slice.lef"
 gds = "$build/grd_slice/pnr/9_final.gds"
 lib = { slow = "$build/grd_slice/views/grd_slice_ss.lib", typical = "$build/grd_slice/views/grd_slice_tt.lib", fast = "$build/grd_slice/views/grd_slice_ff.lib" }
-report = "$build/signoff/grd_slice.full2/report.json"
+report = "$build/signoff/grd_slice/report.json"
 
 # MEMORIES INSIDE THE BLOCKS
 [[macro]]
