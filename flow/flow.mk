@@ -86,7 +86,7 @@ $$($(1)_dir)/1_floorplan.odb: $$($(1)_dir)/1_floorplan.inputs
 	$$(call run_stage,$(1),floorplan,1_floorplan)
 
 $$($(1)_dir)/2_pdn.inputs: $$($(1)_dir)/1_floorplan.odb FORCE
-	@$$(call digest,$$@,$$($(1)_common) $(FLOW_DIR)/pdn.tcl $$<,$$($(1)_settings))
+	@$$(call digest,$$@,$$($(1)_common) $(FLOW_DIR)/pdn.tcl $(if $(filter grd_top,$(1)),$(FLOW_DIR)/pdn_top.tcl) $$<,$$($(1)_settings))
 $$($(1)_dir)/2_pdn.odb: $$($(1)_dir)/2_pdn.inputs
 	$$(call run_stage,$(1),pdn,2_pdn)
 
@@ -179,13 +179,15 @@ $$($(1)_dir)/9_final.odb: $$($(1)_dir)/9_final.inputs
 
 # GDS
 # The technology file names the LEFs relative to the DEF's folder, so it is written there.
+# The DEF's own vias take the level's name, so that they stay apart in the top's GDS.
 $$($(1)_dir)/9_final_gds.inputs: $$($(1)_dir)/9_final.odb FORCE
-	@$$(call digest,$$@,$$($(1)_dir)/9_final.def $(PLATFORM_DIR)/KLayout/asap7.lyt $(CELL_GDS),$(GDS_ALLOW_EMPTY))
+	@$$(call digest,$$@,$$($(1)_dir)/9_final.def $(FLOW_DIR)/def_unique_vias.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(CELL_GDS),$(GDS_ALLOW_EMPTY))
 $$($(1)_dir)/9_final.gds: $$($(1)_dir)/9_final_gds.inputs
+	$(PYTHON) $(FLOW_DIR)/def_unique_vias.py --prefix $(1) $$($(1)_dir)/9_final.def $$($(1)_dir)/9_final_gds.def
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $$($(1)_dir)/klayout.lyt --reference-dir $$($(1)_dir) --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(call macro_lefs,$(1))
-	cd $$($(1)_dir) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=9_final.def \
+	cd $$($(1)_dir) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=9_final_gds.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=9_final.new.gds -rd tech_file=klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > 9_final_gds.log 2>&1 \
 	  || { tail -20 9_final_gds.log; echo "GDS merge of $(1) failed, see $$($(1)_dir)/9_final_gds.log"; exit 1; }

@@ -48,12 +48,13 @@ $(grd_top_dir)/9_final.def: $(grd_top_dir)/9_final.odb
 # the content of its inputs changes: the DEF is rewritten by the final stage without a rule of
 # its own, so a date alone would leave a GDS of the previous layout.
 $(grd_top_dir)/9_final_gds.inputs: $(grd_top_dir)/9_final.odb $(TOP_PARTITION_GDS) FORCE
-	@$(call digest,$@,$(grd_top_dir)/9_final.def $(PLATFORM_DIR)/KLayout/asap7.lyt $(CELL_GDS) $(TOP_PARTITION_GDS),$(GDS_ALLOW_EMPTY))
+	@$(call digest,$@,$(grd_top_dir)/9_final.def $(FLOW_DIR)/def_unique_vias.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(CELL_GDS) $(TOP_PARTITION_GDS),$(GDS_ALLOW_EMPTY))
 $(grd_top_dir)/9_final.gds: $(grd_top_dir)/9_final_gds.inputs
+	$(PYTHON) $(FLOW_DIR)/def_unique_vias.py --prefix grd_top $(grd_top_dir)/9_final.def $(grd_top_dir)/9_final_gds.def
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(grd_top_dir)/klayout.lyt --reference-dir $(grd_top_dir) --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(call macro_lefs,grd_top)
-	cd $(grd_top_dir) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=grd_top -rd in_def=9_final.def \
+	cd $(grd_top_dir) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=grd_top -rd in_def=9_final_gds.def \
 	  -rd in_files="$(CELL_GDS) $(TOP_PARTITION_GDS)" -rd seal_file="" -rd out_file=9_final.new.gds -rd tech_file=klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > 9_final_gds.log 2>&1 \
 	  || { tail -20 9_final_gds.log; echo "GDS merge of grd_top failed, see $(grd_top_dir)/9_final_gds.log"; exit 1; }
