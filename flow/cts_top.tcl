@@ -62,6 +62,52 @@ foreach entry $::env(PNR_CLOCK_PIN_DELAY) {
     [expr {[pin_arrival $instance/clk] - $start}] $added $delay]
 }
 
+# CLOCK BUFFERS OFF THE BANDS
+# Under a reserved M7 band the spine's rails are fed only from the landing straps
+# on either side, 4 to 8 um away, and a tree buffer there gave the top's worst
+# drop. Each clock buffer in the spine under a band is moved just past the
+# band's nearer edge.
+set spine_north [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  [$inst getBBox] yMin
+}]]
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    lappend bands [list [$box xMin] [$box xMax]]
+  }
+}
+if {[llength $bands] == 0} {
+  fail "no reserved M7 band in the floorplan"
+}
+set margin [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] > $spine_north} continue
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach band $bands {
+      lassign $band west east
+      if {$centre < $west || $centre > $east} continue
+      if {$centre - $west < $east - $centre} {
+        set x [expr {$west - [$box getDX] - $margin}]
+      } else {
+        set x [expr {$east + $margin}]
+      }
+      $inst setLocation $x [$box yMin]
+      incr moved
+    }
+  }
+}
+detailed_placement
+puts "clock buffers: $moved moved out of the reserved bands"
+
 # PORT BUFFERS
 # Every switching port but the clocks meets a buffer or an inverter first, also
 # where it leads to a partition pin or a synchronizer flop. The buffer is put

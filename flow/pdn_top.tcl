@@ -43,14 +43,17 @@ connect_supplies
 # TOP GRID
 # M7 straps fill the 16 um between the chip's reserved bands. The straps at
 # 4.652 (VSS), 7.196 (VDD), 11.652 (VSS) and 14.196 um (VDD) of each 24 um band
-# period are the partitions' planned landings and reach down to the rails. The
-# others carry the partitions' current towards their middles, where the drop is
-# worst. They form a grid of their own without vias to the rails, so they end at
-# the partitions and leave the spine's tracks free. The grid generator adds a
-# VDD and a VSS strap over the west strip, whose rails no landing strap reaches.
-# Straps less than about 0.11 um apart are dropped without a warning.
+# period are the partitions' planned landings and reach down to the rails, and
+# so do the straps at 0.9 (VDD), 1.65 (VSS) and 14.95 um (VSS) beside the bands:
+# the spine's rails under a band are fed only from its edges, and its clock
+# buffers there gave the top's worst drop. The other straps carry the
+# partitions' current towards their middles, where the drop is worst. They form
+# a grid of their own without vias to the rails, so they end at the partitions
+# and leave the spine's tracks free. The grid generator adds a VDD and a VSS
+# strap over the west strip, whose rails no landing strap reaches. Straps less
+# than about 0.11 um apart are dropped without a warning.
 set band_pitch 24.0
-set landings {4.652 7.196 11.652 14.196}
+set landings {0.9 1.65 4.652 7.196 11.652 14.196 14.95}
 set straps {
   VDD 0.9 VSS 1.65 VDD 2.4 VSS 3.15 VDD 3.9 VSS 4.652 VDD 5.4 VSS 6.3 VDD 7.196 VSS 7.95 VDD 8.7 VSS 9.45 VDD 10.2 VDD 10.93 VSS 11.652 VDD 12.4 VSS 13.3 VDD 14.196 VSS 14.95
 }
