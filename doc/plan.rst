@@ -583,7 +583,9 @@ Power grid
   Main sizes and margins).
 - The top has M7 straps over the whole outline outside the reserved bands,
   joined to the partitions' M6 straps where they cross, and its own rails and
-  straps in the spine and gaps.
+  straps in the spine and gaps. Under a band the spine's rails are fed only
+  from its edges, so a VDD and a VSS strap beside each edge reach down to the
+  rails, and the clock tree's buffers are kept out of the bands.
 - The static IR-drop limit of 2% per rail is split between the levels,
   because their drops add. Each partition gets 1.0%, measured in its own run
   fed only at the points where the top's M7 straps land on its M6 straps, so
