@@ -96,9 +96,10 @@ not exist yet is marked as planned.
      - Shared fields are sent once, each slice forms its own bank addresses,
        and only the row and y weight go per slice. The peak is about 250 nets
        (76%).
-     - global route of grd_top, with its congestion lines in run record
-       top-route: 9 tracks of overflow on 9 gcell edges remain, which detailed
-       routing closes; planned: a global route with none
+     - global route of grd_top, with its congestion lines in run records
+       top-route and top-spine-density: 13 tracks of overflow remain in run
+       top-13, which detailed routing closes; planned: a global route with
+       none
    * - 8
      - Two column lanes miss the 3D targets
      - At 2 lanes a 3D sample takes eight cycles and its result comes at about
@@ -163,9 +164,10 @@ not exist yet is marked as planned.
        M7 landings.
      - minor
      - Each partition's own run is fed at the top's planned M7 landing points.
-     - signoff ir of each partition with the top's M7 landing points as
-       sources, slice 0 being the worst position (runs backend-sideways-feed:
-       slice 0.53%, kernel 0.58% on VDD)
+     - signoff ir of each partition with the routed top's M7 landing points
+       as sources, the slice at each of its four positions (``make
+       ir-slices``, slice 3 the worst at 0.61% on VSS) and the kernel at 0.53%
+       (run route-6)
 
 Second review
 -------------

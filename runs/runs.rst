@@ -360,3 +360,113 @@ are estimates.
      - 0 router, deck pass on 102 of 507 windows
      - die 47,515, IR 1.354/1.302%
      - top-signoff-strips
+   * - top-11
+     - 7c2b74c
+     - grd_top
+     - global route, density 0.62
+     - -11.1
+     - -11.1
+     - +7.0
+     - 115
+     - n/a
+     - not routed
+     - top-spine-density
+   * - top-11
+     - 7c2b74c
+     - grd_top
+     - final, density 0.45
+     - +45.2
+     - 0
+     - +6.0
+     - 20
+     - 0
+     - n/a
+     - top-spine-density
+   * - route-5
+     - de1ac71
+     - grd_slice
+     - full sign-off
+     - +44.1
+     - 0
+     - +2.0
+     - 0
+     - pass
+     - die 7,795, IR 0.34/0.61%
+     - backend-fill-budget
+   * - route-5
+     - de1ac71
+     - grd_kernel
+     - full sign-off
+     - +30.2
+     - 0
+     - +8.5
+     - 0
+     - pass
+     - die 8,932, IR 0.53/0.49%
+     - backend-fill-budget
+   * - top-12
+     - a2049b3
+     - all
+     - flat timing
+     - +24.4
+     - 0
+     - +6.0
+     - n/a
+     - n/a
+     - crossing skew 24.6/18.0 ps
+     - top-clock-balance
+   * - route-6
+     - 794b7f1
+     - grd_slice
+     - full sign-off, renamed GDS vias
+     - +44.1
+     - 0
+     - +2.0
+     - 0
+     - pass
+     - die 7,795, IR 0.34/0.61%
+     - backend-fill-budget
+   * - route-6
+     - 794b7f1
+     - grd_kernel
+     - full sign-off, renamed GDS vias
+     - +30.2
+     - 0
+     - +8.5
+     - 0
+     - pass
+     - die 8,932, IR 0.53/0.49%
+     - backend-fill-budget
+   * - top-13
+     - 82f5549
+     - grd_top
+     - final, rail landings beside the bands
+     - +58.3
+     - 0
+     - +5.0
+     - 13
+     - 0
+     - 41,068
+     - top-signoff-final
+   * - top-13
+     - 82f5549
+     - all
+     - flat timing
+     - +24.4
+     - 0
+     - +5.0
+     - n/a
+     - n/a
+     - crossing skew 22.4/16.7 ps
+     - top-signoff-final
+   * - top-13
+     - 82f5549
+     - grd_top
+     - full sign-off
+     - +64.1
+     - 0
+     - +3.8
+     - 13
+     - 0 router, deck pass on 102 of 507 windows
+     - die 47,515, IR 0.58/0.55%
+     - top-signoff-final

@@ -37,24 +37,24 @@ grd_slice,setup_slack_ns,0.044101
 grd_slice,synth_cells,8995
 grd_slice,timed_endpoints,5698
 grd_slice,wire_length_um,65793.4
-grd_top,bench_cycles,9105
+grd_top,bench_cycles,9120
 grd_top,bench_latency_2d_max,14
 grd_top,bench_latency_2d_min,14
 grd_top,bench_latency_3d_max,20
 grd_top,bench_latency_3d_min,20
 grd_top,bench_samples_per_cycle_2d,1
 grd_top,bench_samples_per_cycle_3d,0.25
-grd_top,cell_area_um2,894.673
-grd_top,core_area_um2,4288.97
-grd_top,die_area_um2,46186.9
+grd_top,cell_area_um2,928.761
+grd_top,core_area_um2,46968
+grd_top,die_area_um2,47514.8
 grd_top,excepted_endpoints,320
 grd_top,exceptions,14
-grd_top,hold_slack_ns,0.007392
+grd_top,hold_slack_ns,0.003827
 grd_top,latency_spread,0
 grd_top,max_delays_ns,10.943
 grd_top,period_ns,0.943
-grd_top,power_mw,2.76673
-grd_top,setup_slack_ns,0.048062
-grd_top,synth_cells,4267
-grd_top,timed_endpoints,4982
-grd_top,wire_length_um,106235
+grd_top,power_mw,205.835
+grd_top,setup_slack_ns,0.064143
+grd_top,synth_cells,4266
+grd_top,timed_endpoints,4990
+grd_top,wire_length_um,105433
