@@ -93,3 +93,6 @@ different enclosures, and the merge kept one drawing for both. Each level's
 own vias now take its name before streaming, and both partitions were signed
 off again on the renamed GDS (run route-6) with the same figures and the same
 verdict, SIGNOFF PASS.
+
+A release run of the slice (``--release``), with the record compared, passed
+as well: ``SIGNOFF PASS grd_slice: 28 passed``.

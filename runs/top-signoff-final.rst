@@ -98,5 +98,6 @@ list the rows that no longer failed, and this run followed:
      - 47,515
 
 The figures are recorded in ``runs/signoff.csv``. The design rule deck ran on
-102 of the 507 windows that sign-off draws from; the other 405 are
-unchecked by this run.
+102 of the 507 windows that sign-off draws from. A second draw of 102 windows
+(``--only drc --seed 2``) passed too. The draws may overlap, so at most 204
+of the windows have been checked.
