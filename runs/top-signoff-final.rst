@@ -101,3 +101,12 @@ The figures are recorded in ``runs/signoff.csv``. The design rule deck ran on
 102 of the 507 windows that sign-off draws from. A second draw of 102 windows
 (``--only drc --seed 2``) passed too. The draws may overlap, so at most 204
 of the windows have been checked.
+
+Release runs (``--release``, record compared) of all three levels followed on
+the same layouts and passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS grd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS grd_kernel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS grd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
