@@ -205,7 +205,8 @@ and run on the design as it stood. The table keeps them.
        reserved M7 bands, so one slice position's landing points can pass
        while another's span of M6 fed from one side fails.
      - already handled: the drop was taken at all four positions, and
-       the first slice, the worst, feeds the slice's sign-off
+       the fourth slice (``u_slice3``), the worst, feeds the slice's
+       sign-off
      - the slice's static IR at each instance's landing points (run
        backend-sideways-feed), and a sign-off ``ir`` run of the slice at
        each of the four positions
