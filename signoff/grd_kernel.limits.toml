@@ -23,3 +23,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0              # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.028]
+
+# OUTLINE AT RTL FREEZE
+
+[[goal]]
+figure = "die_area_um2"
+max = 8933                    # 82.30 x 108.54 um at 54% starting utilization

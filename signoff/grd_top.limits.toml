@@ -101,3 +101,9 @@ max = 21
 figure = "latency_spread"
 value = "bench_latency_2d_max - bench_latency_2d_min + bench_latency_3d_max - bench_latency_3d_min"
 max = 0
+
+# OUTLINE AT RTL FREEZE
+
+[[goal]]
+figure = "die_area_um2"
+max = 47515                   # 383.40 x 123.93 um, partitions at 54% utilization, about 3:1
