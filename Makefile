@@ -5,6 +5,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include checks/checks.mk
 include checks/flat.mk
+include eco/b1.mk
 
 BUILD ?= build
 PYTHON ?= python3
