@@ -28,9 +28,10 @@ SRAMS_grd_kernel := fakeregfile_64x64 fakeram7_64x256
 SRAMS_grd_top :=
 sram_libs = $(foreach sram,$(SRAMS_$(1)),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 
-# The top takes the partitions as black boxes, timed by their slow views once the layout has written them.
+# The top takes the partitions as black boxes, timed by their slow views, so the partitions are
+# laid out first. A top synthesized without them comes out with other cells and another layout.
 BLACKBOXES_grd_top := grd_kernel grd_slice
-view_libs = $(if $(filter grd_top,$(1)),$(wildcard $(foreach box,$(BLACKBOXES_grd_top),$(BUILD)/$(box)/views/$(box)_ss.lib)))
+view_libs = $(if $(filter grd_top,$(1)),$(foreach box,$(BLACKBOXES_grd_top),$(BUILD)/$(box)/views/$(box)_ss.lib))
 
 # SOURCES
 design_json = designs/$(1).json
@@ -65,6 +66,9 @@ synth-$(1): $$($(1)_synth)/netlist.v
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
+
+$(grd_top_synth)/inputs.sha: $(call view_libs,grd_top)
+$(foreach box,$(BLACKBOXES_grd_top),$(eval $(BUILD)/$(box)/views/$(box)_ss.lib: $(BUILD)/$(box)/views/$(box).lef))
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 
