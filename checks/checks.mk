@@ -90,6 +90,17 @@ check-reset:
 	  grep "reset check passed" sim.log && [ $$status -eq 0 ] \
 	  || { echo "reset check FAILED, see $(CHECKS_BUILD)/reset/sim.log"; exit 1; }
 
+# REGISTER CROSSING HANDSHAKE
+# The RTL top with register accesses that meet a core reset or a register port reset at any point.
+check-crossing:
+	@rm -rf $(CHECKS_BUILD)/crossing && mkdir -p $(CHECKS_BUILD)/crossing
+	@printf '%s\n' $(call RTL_FILES,grd_top) $(wildcard $(SRAM_MODELS)/*.sv) $(wildcard $(CHECKS_ROOT)/tb/cells/*.sv) \
+	  > $(CHECKS_BUILD)/crossing/files.f
+	@cd $(CHECKS_BUILD)/crossing && $(call sim_run,files.f,crossing_handshake,$(CHECKS_DIR)/crossing_handshake.sv) > sim.log 2>&1; \
+	  status=$$?; grep -E "cross_|command|acknowledge|ERROR" sim.log | grep -v passed | head -12; \
+	  grep "crossing check passed" sim.log && [ $$status -eq 0 ] \
+	  || { echo "crossing check FAILED, see $(CHECKS_BUILD)/crossing/sim.log"; exit 1; }
+
 # SYNCHRONOUS RESET ASSERTION
 # Every synchronous reset is asserted on a clock edge: a reset synchronizer's output reaches one flop alone.
 check-reset-assert:
@@ -97,9 +108,9 @@ check-reset-assert:
 	  $(call RTL_FILES,grd_top) $(wildcard $(SRAM_MODELS)/*.sv) $(wildcard $(CHECKS_ROOT)/tb/cells/*.sv)
 
 # ALL
-CHECK_STEPS := check-reset check-reset-assert $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-chains-$(level) check-layout-$(level))
+CHECK_STEPS := check-reset check-reset-assert check-crossing $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-chains-$(level) check-layout-$(level))
 # CI places the slice alone.
-CHECK_CI_STEPS := check-reset check-reset-assert check-scan-grd_slice check-chains-grd_slice check-layout-grd_slice
+CHECK_CI_STEPS := check-reset check-reset-assert check-crossing check-scan-grd_slice check-chains-grd_slice check-layout-grd_slice
 
 # Every step runs even after one fails, so that a run shows all that is broken.
 checks checks-ci:
@@ -110,4 +121,4 @@ checks checks-ci:
 	  else echo "checks: $$step failed"; failed=$$((failed + 1)); fi; \
 	done; echo "checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: check-reset check-reset-assert checks checks-ci
+.PHONY: check-reset check-reset-assert check-crossing checks checks-ci

@@ -281,3 +281,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"
+
+# FAULTS
+# The result tag one spine stage ahead of its sums (Smithsonite-GRD design review, row 1).
+[[fault]]
+patch = "tests/cases/fault_tag_retime.patch"
+fails = "bench"
+
+# The top's core logic released one cycle before the partitions
+# (Smithsonite-GRD design review, row 6).
+[[fault]]
+patch = "tests/cases/fault_reset_skew.patch"
+fails = "bench:run/test=resets,seed=1"
+
+# The crossing's core half cleared by the core reset, which drops its acknowledge under a waiting
+# request (Smithsonite-GRD design review, row 5).
+[[fault]]
+patch = "tests/cases/fault_crossing_core_reset.patch"
+command = "make check-crossing SIM_THREADS=1"
+says = "crossing check FAILED"
+
+# reg_rst_n asserted between edges on the crossing's core half, which can tear a register or table
+# write (Smithsonite-GRD design review, row 18).
+[[fault]]
+patch = "tests/cases/fault_register_reset_edge.patch"
+command = "make check-reset-assert"
+says = "reset assertion check FAILED"
