@@ -141,6 +141,24 @@ BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 bench:
 	$(SIGNOFF) run signoff/grd_top.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/grd_top.bench
 
+# WHOLE SIGN-OFF
+# Every level rebuilt to GDS, the sign-off command on each configuration, then the project's
+# own checks; one line a level and a check in build/signoff/summary.txt.
+SIGNOFF_THREADS ?= 4
+SIGNOFF_FLAGS ?=
+SIGNOFF_PARTITIONS := grd_slice grd_kernel
+SIGNOFF_PARTITION_CONFIGS := grd_slice grd_kernel
+SIGNOFF_TOP_CONFIGS := grd_top
+SIGNOFF_STEPPING_BUILDS :=
+SIGNOFF_OWN_CHECKS := checks flat-timing ir-slices $(foreach level,$(LEVELS),check-routed-$(level)) \
+  $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+signoff:
+	@BUILD=$(BUILD) BUILD_RELATIVE=build MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" SIGNOFF_THREADS=$(SIGNOFF_THREADS) \
+	  SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" PNR_THREADS=$(PNR_THREADS) PARTITIONS="$(SIGNOFF_PARTITIONS)" \
+	  PARTITION_CONFIGS="$(SIGNOFF_PARTITION_CONFIGS)" TOP_CONFIGS="$(SIGNOFF_TOP_CONFIGS)" \
+	  STEPPING_BUILDS="$(SIGNOFF_STEPPING_BUILDS)" OWN_CHECKS="$(SIGNOFF_OWN_CHECKS)" bash flow/signoff_all.sh
+
 # CI
 # The layout provides the slice's flow through global placement and the floorplan check.
 CI_LAYOUT ?= ci-layout
@@ -155,5 +173,5 @@ ci:
 	  else echo "ci: $$step failed"; failed=$$((failed + 1)); fi; \
 	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: synth eq-grd_slice early ir-slices bench ci FORCE
+.PHONY: synth eq-grd_slice early ir-slices bench signoff ci FORCE
 FORCE:
