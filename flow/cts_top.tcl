@@ -30,8 +30,13 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew 1
 detailed_placement
 
 # PARTITION CLOCK DELAY
-# Buffers go in front of a partition's clock pin until its late arrival at the
-# slow corner has grown by the delay asked for it.
+# The tree balances a partition's pin to the insertion delay of its view, which
+# differs from the partition's routed tree (the slice's view gave 129 ps where the
+# flat design takes 116). Each partition's registers are therefore lined up with
+# the top's own by measure: the median latency inside the partition, written with
+# its views, is added to its pin's arrival and compared with the median arrival
+# at the top's registers, at the slow corner. Buffers (about 14 ps each) go in front
+# of the pin until the gap is within half a buffer.
 set delay_buffer BUFx12f_ASAP7_75t_SL
 set scene [[lindex [sta::scenes] 0] name]
 proc pin_arrival {pin} {
@@ -41,14 +46,42 @@ proc pin_arrival {pin} {
   }
   return $late
 }
+set partition_latency [dict create]
+foreach entry $::env(PNR_PARTITION_CLOCK) {
+  lassign [split $entry =] master file
+  set channel [open $file]
+  lassign [split [string trim [read $channel]]] clock latency
+  close $channel
+  dict set partition_latency $master $latency
+}
+estimate_parasitics -placement
+set partition_pins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set partition_pins [$inst getName]/clk 1
+  }
+}
+set top_arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[dict exists $partition_pins [get_full_name $pin]]} continue
+  lappend top_arrivals [get_property $pin arrival_max_rise]
+}
+set top_arrivals [lsort -real $top_arrivals]
+set top_median [lindex $top_arrivals [expr {[llength $top_arrivals] / 2}]]
+puts [format "clock delay: top registers median %.1f ps over %d" $top_median [llength $top_arrivals]]
 set delay_count 0
-foreach entry $::env(PNR_CLOCK_PIN_DELAY) {
-  lassign [split $entry :] instance delay
-  estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock]} continue
+  if {![dict exists $partition_latency $master]} {
+    fail "no clock latency of $master"
+  }
+  set instance [$inst getName]
   set start [pin_arrival $instance/clk]
+  set delay [expr {$top_median - $start - [dict get $partition_latency $master]}]
   set added 0
-  while {[pin_arrival $instance/clk] - $start < $delay - 5 && $added < 6} {
-    set box [[[$block findInst $instance] findITerm clk] getBBox]
+  while {[pin_arrival $instance/clk] - $start < $delay - 7 && $added < 6} {
+    set box [[$inst findITerm clk] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
     insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $instance/clk] -location [list $x $y] \
@@ -58,8 +91,8 @@ foreach entry $::env(PNR_CLOCK_PIN_DELAY) {
     detailed_placement
     estimate_parasitics -placement
   }
-  puts [format "clock delay: %s/clk %.1f ps later with %d buffers (%s ps asked)" $instance \
-    [expr {[pin_arrival $instance/clk] - $start}] $added $delay]
+  puts [format "clock delay: %s/clk %.1f ps later with %d buffers (%.1f ps asked: pin %.1f, inside %.1f)" \
+    $instance [expr {[pin_arrival $instance/clk] - $start}] $added $delay $start [dict get $partition_latency $master]]
 }
 
 # CLOCK BUFFERS OFF THE BANDS

@@ -4,21 +4,21 @@
 # would otherwise stand for the fast corner too.
 TOP_VIEW_LIBS := $(BUILD)/grd_kernel/views/grd_kernel_%.lib $(BUILD)/grd_slice/views/grd_slice_%.lib
 TOP_VIEW_FILES := $(foreach corner,ss ff,$(subst %,$(corner),$(TOP_VIEW_LIBS))) \
-  $(BUILD)/grd_kernel/views/grd_kernel.lef $(BUILD)/grd_slice/views/grd_slice.lef
+  $(BUILD)/grd_kernel/views/grd_kernel.lef $(BUILD)/grd_slice/views/grd_slice.lef \
+  $(BUILD)/grd_kernel/views/grd_kernel_clock.txt $(BUILD)/grd_slice/views/grd_slice_clock.txt
 # Router markers that the top may keep, each with its reason; none by default.
 ROUTE_MARKERS_ALLOWED_grd_top ?= 0
 TOP_PARTITION_GDS := $(BUILD)/grd_kernel/pnr/9_final.gds $(BUILD)/grd_slice/pnr/9_final.gds
 
-# Extra clock delay at each partition's clock pin, in ps at SS, on top of the tree's own
-# balance. The tree balances a pin to the insertion delay of the partition's view, but flat
-# timing finds the top's own registers 19 ps after the kernel's and 26 to 44 ps after the
-# slices' (run top-clock-balance), against 30 ps of skew allowed at the crossings.
-CLOCK_PIN_DELAY ?= u_kernel:15 u_slice0:35 u_slice1:22 u_slice2:22 u_slice3:22
+# Each partition's median clock latency from its pin, written with its views, sets the
+# delay in front of its clock pin at the top.
+TOP_PARTITION_CLOCK := grd_kernel=$(BUILD)/grd_kernel/views/grd_kernel_clock.txt \
+  grd_slice=$(BUILD)/grd_slice/views/grd_slice_clock.txt
 
 PNR_TOP_SETTINGS ?= $(ROOT_DIR)/tools/pnr_top.tcl
 grd_top_backend_env := PNR_CORNERS='$(REPAIR_CORNERS)' PNR_MACRO_LIBS= PNR_VIEW_LIBS='$(TOP_VIEW_LIBS)' \
-  PNR_TOP_SETTINGS=$(PNR_TOP_SETTINGS) PNR_CLOCK_PIN_DELAY='$(CLOCK_PIN_DELAY)'
-grd_top_backend_settings := $(grd_top_settings) $(REPAIR_CORNERS) $(CLOCK_PIN_DELAY)
+  PNR_TOP_SETTINGS=$(PNR_TOP_SETTINGS) PNR_PARTITION_CLOCK='$(TOP_PARTITION_CLOCK)'
+grd_top_backend_settings := $(grd_top_settings) $(REPAIR_CORNERS)
 grd_top_backend_common := $(grd_top_common) $(FLOW_DIR)/common_top.tcl $(PNR_TOP_SETTINGS) $(TOP_VIEW_FILES)
 
 $(grd_top_dir)/6_cts.inputs: $(grd_top_dir)/5_dpl.odb FORCE
