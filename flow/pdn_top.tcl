@@ -77,6 +77,30 @@ foreach {net centre} $straps {
   }
 }
 
+# LANDING COLUMNS
+# Every landing strap stacks vias from M7 down to each rail it meets, which takes
+# most of the horizontal tracks of its gcell in the spine. Global route kept its
+# overflow beside these stacks wherever the top's logic packed against them, so
+# soft blockages keep global placement clear of each one in the spine.
+set spine_north [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  [$inst getBBox] yMin
+}]]
+set clearance $::env(PNR_LANDING_CLEARANCE)
+set columns 0
+if {$clearance > 0} {
+  for {set period 0.0} {$period * $units < [$core xMax]} {set period [expr {$period + $band_pitch}]} {
+    foreach centre $landings {
+      set x0 [expr {max([$core xMin], round(($period + $centre - 0.272 - $clearance) * $units))}]
+      set x1 [expr {min([$core xMax], round(($period + $centre + 0.272 + $clearance) * $units))}]
+      if {$x1 <= $x0} continue
+      [odb::dbBlockage_create $block $x0 [$core yMin] $x1 $spine_north] setSoft
+      incr columns
+    }
+  }
+}
+puts "landing columns: $columns soft blockages in the spine, $clearance um clear of each strap"
+
 # PARTITION GRID
 define_pdn_grid -name blocks -voltage_domains CORE -macro -cells {grd_kernel grd_slice} -halo {0 0 0 0}
 add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch {0.34 0.08}
