@@ -835,6 +835,27 @@ the fill port's budget of 470 ps, 50 ps for the port buffer and that wire,
 and 60 ps of OCV and skew, 580 ps in all, which leaves the lane's register
 about 330 ps between setup at SS and hold at FF.
 
+Hold margins
+~~~~~~~~~~~~
+
+A partition times its crossed inputs with a minimum input delay of zero at
+its registers' mean clock arrival, so hold on those inputs is judged as if the
+top's flop changed its output with no clock-to-output time and no wire. The
+slice's thinnest hold at FF is of this kind (+2.6 ps in the slice's own
+timing, ``fill_addr`` and its neighbours, which come from the top's fill
+registers). In the flat design the same endpoints see the top flop's
+clock-to-output and the wire to the slice, and the slices' worst hold at FF
+is +7.4 to +9.4 ps (make flat-timing at the commit of the top-landing-columns
+record). The slice's own margin is therefore a lower bound, and the zero
+minimum delay stays, because a larger one would rest on one top layout.
+
+The top's thinnest hold at FF is a scan hop (+3.8 ps in top-13), from a spare
+flop's ``QN`` to the scan input of the next flop on its chain, both under one
+clock leaf. It is timed in both modes, but only shift mode uses it. Its
+margin comes from the hold repair's 5 ps target, less the difference between
+the router's parasitics and the extracted ones. Flat timing reads the top's
+worst hold as +5.0 ps.
+
 IR drop
 ~~~~~~~
 
