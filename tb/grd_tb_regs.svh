@@ -335,8 +335,11 @@
       if (!table_known[entry.table_sel][entry.row]) entry.old_value = 'x;
       table_history.push_back(entry);
       if (table_history.size() > 4) void'(table_history.pop_front());
-      table_rows[entry.table_sel][entry.row] = staged_row(known);
-      table_known[entry.table_sel][entry.row] = known;
+      // Test mode holds the tables off, so a row written then keeps its contents.
+      if (test_mode !== 1'b1) begin
+        table_rows[entry.table_sel][entry.row] = staged_row(known);
+        table_known[entry.table_sel][entry.row] = known;
+      end
     end
   endfunction
 

@@ -320,7 +320,9 @@
 
     task automatic test_tlast();
       logic [63:0] words [$];
+      logic [31:0] control;
       int number;
+      int rows [2];
       load_tables(3, 3, 0);
 
       // two whole tiles, with tlast on beat 1,023
@@ -400,11 +402,36 @@
         wait_idle();
       end
 
+      // Test mode holds the tables off too, so a row written then keeps its contents. The upper
+      // bits of TBL_CTRL are random, because the open gates copy that word into every TBL_DATA
+      // register, and a row that took it would differ from the old one.
+      rows[0] = stimulus.x_bins[0];
+      rows[1] = stimulus.yz_bins[0];
+      set_test_mode(1'b1);
+      wait_cycles(8);
+      for (int table_sel = 0; table_sel < 2; table_sel++) begin
+        control = random32();
+        control[8] = 1'(table_sel);
+        control[5:0] = 6'(rows[table_sel]);
+        reg_write(ADDR_TBL_CTRL, control);
+      end
+      wait_cycles(8);
+      set_test_mode(1'b0);
+
       // The open clock gates have also loaded the core registers, so a core reset brings them
       // back to known values.
       core_reset(8);
       while (!core_settled()) @(posedge clk);
       reg_check(ADDR_COUNT);
+
+      // both rows as they stood before test mode
+      number = checked_results;
+      stimulus.push_fill(TILE_BEATS, 0, 0);
+      push_row_samples(1'b0, 40, rows[0], rows[1]);
+      wait_idle();
+      if (checked_results - number != 40) begin
+        fail($sformatf("%0d results on the rows written in test mode", checked_results - number));
+      end
 
       // Test mode in a dense tile with the queue full: the queue is neither written nor read, so
       // every word issued then repeats the last tag read before. The other outputs are left
