@@ -464,3 +464,16 @@ metal-only change and differs in two points only.
   on x or y, or in 3D on z. The z coordinate of a 2D sample and the words
   with the no-sample flag never set it. It is cleared by writing 1, like
   ``FILL_LEN_ERR``.
+
+The release is counted from cycle T, in which the tile-end word is read from
+the queue. The next tile's first queue read may come in cycle T + 6 after a
+2D tile and T + 9 after a 3D tile, whatever the mode of the next tile. In A0
+these are T + 14 and T + 20, the cycle of the last result. The fill port may
+write the released buffer from the same point on. When the tile-end word
+has a result, T is its ``iss_valid`` cycle less two, so the issue gap
+between the two tiles can be measured at the ports. It is exactly 6 or 9
+cycles when the next tile is full and its first word waits in the queue.
+
+``HALO`` follows the rules of the other sticky bit. The core reset clears
+it, the register port reset leaves it, and a set and a clear in the same
+cycle leave it set.

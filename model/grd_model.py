@@ -9,6 +9,10 @@ MODE_2D = 0
 MODE_3D = 1
 TILE_SIZE = (64, 16)
 LATENCY = (14, 20)
+STEPPINGS = ("a0", "b1")
+# Cycles from the tile-end word's queue read to the next tile's first read, in the mode of
+# the tile that ends: after its last result in A0, after its last bank read in B1.
+RELEASE = {"a0": (14, 20), "b1": (6, 9)}
 TILE_BEATS = 1024
 LANES = 4
 TAPS = 4
@@ -217,8 +221,12 @@ def interpolate(tables, tile, word, strict=False):
 
 # ENGINE
 class Engine:
-    def __init__(self, strict=False):
+    def __init__(self, strict=False, stepping="a0"):
+        if stepping not in STEPPINGS:
+            raise ModelError(f"unknown stepping {stepping}")
         self.strict = strict
+        self.stepping = stepping
+        self.halo = False
         self.tables = WeightTables()
         self.mode = MODE_2D
         self.buffers = [[0] * TILE_POINTS, [0] * TILE_POINTS]
@@ -236,6 +244,12 @@ class Engine:
 
     def write_mode(self, mode):
         self.mode = mode & 1
+
+    def clear_halo(self):
+        self.halo = False
+
+    def release_delay(self, mode):
+        return RELEASE[self.stepping][mode]
 
     def fill(self, data, last):
         # Beats past beat 1023 belong to the tile that already closed, so they are
@@ -282,7 +296,11 @@ class Engine:
             tile_index, word = self.pending.popleft()
             if (word >> 48) & NO_SAMPLE:
                 continue
-            self.results.append(interpolate(self.tables, self.tiles[tile_index], word, self.strict))
+            result = interpolate(self.tables, self.tiles[tile_index], word, self.strict)
+            # B1 sets HALO for an issued sample whose window leaves the tile (z only in 3D).
+            if self.stepping == "b1" and any(result.out_of_tile):
+                self.halo = True
+            self.results.append(result)
 
     def finish(self):
         if self.pending:
@@ -315,8 +333,8 @@ def encode_record(op, arg, data=0):
     return f"{op:02x}{arg:02x}{data:064x}"
 
 
-def run_records(records, strict=False):
-    engine = Engine(strict)
+def run_records(records, strict=False, stepping="a0"):
+    engine = Engine(strict, stepping)
 
     # tables first, as the testbench plays them
     for op, arg, data in records:
@@ -338,8 +356,8 @@ def run_records(records, strict=False):
     return engine
 
 
-def run_file(path, strict=False):
-    return run_records([decode_record(value) for value in read_hex(path)], strict)
+def run_file(path, strict=False, stepping="a0"):
+    return run_records([decode_record(value) for value in read_hex(path)], strict, stepping)
 
 
 def main():
@@ -347,14 +365,18 @@ def main():
     parser.add_argument("stimulus")
     parser.add_argument("expected", nargs="?")
     parser.add_argument("--strict", action="store_true")
+    parser.add_argument("--stepping", choices=STEPPINGS, default="a0")
     options = parser.parse_args()
 
-    engine = run_file(options.stimulus, options.strict)
+    engine = run_file(options.stimulus, options.strict, options.stepping)
     for number, result in enumerate(engine.results):
         flags = "".join(axis if outside else "-" for axis, outside in zip("xyz", result.out_of_tile))
         print(f"{number:5d} {result.word:016x} tile {result.tile} buffer {result.buffer} "
               f"{'3D' if result.mode else '2D'} latency {result.latency} out {flags}")
-    print(f"results {len(engine.results)} tiles {len(engine.tiles)} fill_len_err {int(engine.fill_length_error)}")
+    summary = f"results {len(engine.results)} tiles {len(engine.tiles)} fill_len_err {int(engine.fill_length_error)}"
+    if options.stepping == "b1":
+        summary += f" halo {int(engine.halo)}"
+    print(summary)
 
     if options.expected:
         expected = read_hex(options.expected)

@@ -409,5 +409,87 @@ class SequencingTest(unittest.TestCase):
             self.read(engine, 10, 20)
 
 
+# STEPPING B1
+class SteppingTest(unittest.TestCase):
+    def make(self, stepping, mode=MODE_2D):
+        engine = make_engine([8192] * 4, [8192] * 4)
+        engine.stepping = stepping
+        engine.write_mode(mode)
+        fill_tile(engine, mode, uniform)
+        return engine
+
+    def halo_after(self, words, mode=MODE_2D, stepping="b1"):
+        engine = model.Engine(stepping=stepping)
+        for row in range(64):
+            engine.write_table(model.X_TABLE, row, table_row([8192] * 4))
+            engine.write_table(model.YZ_TABLE, row, table_row([8192] * 4))
+        engine.write_mode(mode)
+        fill_tile(engine, mode, uniform)
+        for word in words:
+            engine.sample(word)
+        engine.finish()
+        return engine.halo
+
+    def test_a0_never_sets_halo(self):
+        self.assertFalse(self.halo_after([sample_word(coordinate(0), coordinate(0))], stepping="a0"))
+
+    def test_each_axis_and_edge(self):
+        for x, y in ((0, 20), (62, 20), (63, 20), (20, 0), (20, 62), (20, 63)):
+            self.assertTrue(self.halo_after([sample_word(coordinate(x), coordinate(y))]), (x, y))
+        for x, y, z in ((0, 5, 5), (14, 5, 5), (5, 0, 5), (5, 14, 5), (5, 5, 0), (5, 5, 15)):
+            word = sample_word(coordinate(x), coordinate(y), coordinate(z))
+            self.assertTrue(self.halo_after([word], MODE_3D), (x, y, z))
+
+    def test_inside_windows(self):
+        self.assertFalse(self.halo_after([sample_word(coordinate(1), coordinate(61))]))
+        self.assertFalse(self.halo_after([sample_word(coordinate(1), coordinate(13), coordinate(13))], MODE_3D))
+
+    def test_2d_z_never_counts(self):
+        self.assertFalse(self.halo_after([sample_word(coordinate(5), coordinate(5), 0)]))
+        self.assertFalse(self.halo_after([sample_word(coordinate(5), coordinate(5), 0xFFFF)]))
+
+    def test_3d_upper_coordinate_bits_ignored(self):
+        word = sample_word(0xC000 | coordinate(1), 0x4000 | coordinate(5), 0x8000 | coordinate(13))
+        self.assertFalse(self.halo_after([word], MODE_3D))
+
+    def test_no_sample_words(self):
+        words = [sample_word(0, 0, 0, NO_SAMPLE), sample_word(coordinate(5), coordinate(5), coordinate(5)),
+                 sample_word(0, 0, 0, TILE_END | NO_SAMPLE)]
+        self.assertFalse(self.halo_after(words))
+        self.assertFalse(self.halo_after(words, MODE_3D))
+
+    def test_sticky_and_clear(self):
+        engine = model.Engine(stepping="b1")
+        for row in range(64):
+            engine.write_table(model.X_TABLE, row, table_row([8192] * 4))
+            engine.write_table(model.YZ_TABLE, row, table_row([8192] * 4))
+        fill_tile(engine, MODE_2D, uniform)
+        engine.sample(sample_word(coordinate(0), coordinate(5)))
+        engine.sample(sample_word(coordinate(5), coordinate(5), tag=TILE_END))
+        fill_tile(engine, MODE_2D, uniform)
+        engine.sample(sample_word(coordinate(5), coordinate(5), tag=TILE_END))
+        self.assertTrue(engine.halo)
+        engine.clear_halo()
+        self.assertFalse(engine.halo)
+
+    def test_results_unchanged(self):
+        words = [sample_word(coordinate(x), coordinate(y), tag=n) for n, (x, y) in enumerate(((0, 63), (5, 9), (62, 1)))]
+        results = []
+        for stepping in model.STEPPINGS:
+            engine = self.make(stepping)
+            for word in words:
+                engine.sample(word)
+            results.append([(result.word, result.latency) for result in engine.finish()])
+        self.assertEqual(results[0], results[1])
+
+    def test_release_delay(self):
+        self.assertEqual([model.Engine(stepping="a0").release_delay(mode) for mode in (MODE_2D, MODE_3D)], [14, 20])
+        self.assertEqual([model.Engine(stepping="b1").release_delay(mode) for mode in (MODE_2D, MODE_3D)], [6, 9])
+
+    def test_unknown_stepping(self):
+        with self.assertRaises(model.ModelError):
+            model.Engine(stepping="c0")
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -282,5 +282,8 @@ module grd_tb;
   `include "grd_tb_flow.svh"
   `include "grd_tb_regs.svh"
   `include "grd_tb_tests.svh"
+`ifdef GRD_B1
+  `include "grd_tb_b1.svh"
+`endif
 
 endmodule

@@ -106,9 +106,13 @@
     if (!tiles.exists(number)) return 1'b0;
     if (!tiles[number].end_taken) return 1'b0;
     if (tiles[number].issued != tiles[number].words) return 1'b0;
+`ifdef GRD_B1
+    return b1_released(number, at_cycle);
+`else
     if (tiles[number].results != tiles[number].words) return 1'b0;
     if (tiles[number].words > 0 && tiles[number].last_result_cycle > at_cycle) return 1'b0;
     return 1'b1;
+`endif
   endfunction
 
   // CORE RESET STATE
@@ -404,6 +408,9 @@
       fail($sformatf("iss_valid %0d cycles after a 3D sample", cycle - last_iss_cycle));
     end
     tiles[number].issued++;
+`ifdef GRD_B1
+    b1_issued(entry.word, number, issue_cycle);
+`endif
     tiles[number].last_issue_cycle = cycle;
     last_iss_cycle = cycle;
     last_iss_3d = tiles[number].mode_3d;

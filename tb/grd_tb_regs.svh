@@ -188,7 +188,11 @@
       STATUS_BUFFER0_FULL: return buffer_full_certain(0);
       STATUS_BUFFER1_FULL: return buffer_full_certain(1);
       STATUS_BUSY: return busy_certain();
+`ifdef GRD_B1
+      default: return b1_status_certain(bit_index);
+`else
       default: return 0;
+`endif
     endcase
   endfunction
 
@@ -242,7 +246,11 @@
   function automatic void check_status(reg_access_t access);
     logic [31:0] rdata;
     rdata = access.rdata;
+`ifdef GRD_B1
+    if ((rdata & ~32'h0000_00F3) != 0) fail($sformatf("STATUS %h has reserved bits set", rdata));
+`else
     if ((rdata & ~32'h0000_00F1) != 0) fail($sformatf("STATUS %h has reserved bits set", rdata));
+`endif
     if (status_window_cycles == 0) return;
     for (int j = 0; j < 8; j++) begin
       if (status_all1[j] && !rdata[j]) fail($sformatf("STATUS %h: bit %0d should be 1", rdata, j));
@@ -326,6 +334,9 @@
     end
     if (access.addr == ADDR_CFG && access.wdata[0] != cfg_mode) cfg_write_open = 1'b1;
     if (access.addr == ADDR_STATUS && access.wdata[STATUS_FILL_LEN_ERR]) length_clear_open = 1'b1;
+`ifdef GRD_B1
+    b1_write_started(access);
+`endif
     if (access.addr == ADDR_TBL_CTRL) begin
       entry.table_sel = access.wdata[8];
       entry.row = int'(access.wdata[5:0]);
@@ -371,6 +382,9 @@
       if (uncertain || length_error_cycle >= access.cycle_req - STATUS_SLACK) length_error_base = 2;
       else length_error_base = 0;
     end
+`ifdef GRD_B1
+    b1_write_finished(access, uncertain);
+`endif
   endfunction
 
   // REGISTER PORT DRIVER AND MONITOR

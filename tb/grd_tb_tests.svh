@@ -220,7 +220,11 @@
       "backtoback": runner.test_backtoback();
       "registers": runner.test_registers();
       "vectors": runner.test_vectors();
+`ifdef GRD_B1
+      default: b1_run(test_name);
+`else
       default: fail($sformatf("unknown test %s", test_name));
+`endif
     endcase
     runner.finish_test();
   end
