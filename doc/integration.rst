@@ -164,30 +164,148 @@ previous tile's last results are still on their way out.
 Hand-off views
 --------------
 
-Every view is delivered for both steppings, A0 and B1. The base layers (up
-to M1) of the two GDS files are the same, and an XOR of them is empty.
+Every view is delivered for both steppings, A0 and B1, by ``make handoff``
+(or ``make handoff-a0`` and ``make handoff-b1``) into
+``build/handoff/<stepping>/``. The set reads the routed layouts and the
+partitions' views as they lie and rebuilds none of them. It fails if any of
+its 36 views is missing or empty, and writes ``SHA256SUMS`` over them last.
+B1 fails with "B1 kernel not built" until the B1 kernel's database and views
+exist.
+
+B1 changes the kernel alone. The B1 top is A0's top layout with the B1
+kernel's GDS merged in, so its DEF, netlist, LEF, SPEF and SDC are those of
+A0. Only its Liberty differs, because it is timed through the B1 kernel's
+views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 14 20 18 48
 
    * - View
-     - Contents
+     - Levels
+     - Corners, modes
+     - How it is made
    * - GDS
-     - ``grd_top`` with both partitions merged in
+     - each level
+     - 
+     - the level's merged GDS; ``grd_top`` holds both partitions
    * - LEF
-     - abstract of ``grd_top``, pins and obstructions up to M7, reserved
-       bands left open
+     - each level
+     - 
+     - partitions: their layout views. ``grd_top``: the router's abstract
+       of the routed top, which obstructs the whole outline on every layer
+       it uses. The 16 reserved bands are then cut out of the M7
+       obstruction
    * - Liberty
-     - timing model of ``grd_top`` at the slow, typical and fast corners
+     - each level
+     - SS, TT, FF
+     - one corner a session, from the constraints without driving cells and
+       the level's own SPEF. The top is timed through the partitions' views
+       of the same corner
    * - Netlist
-     - Verilog netlist of ``grd_top`` and its partitions, with scan chains
-       and spare cells
+     - each level
+     - 
+     - the routed netlist, with scan chains and spare cells
    * - SPEF
-     - parasitics of ``grd_top`` and each partition at each corner
+     - each level
+     - SS, TT, FF
+     - extraction of the routed layout with the kit's rules
    * - SDC
-     - constraints for the functional and shift modes
-   * - Partition abstracts
-     - LEF and Liberty of ``grd_kernel`` and ``grd_slice``
+     - each level
+     - func, shift
+     - the level's constraints and those of the mode, read on the routed
+       layout and written out again
    * - Spare-cell map
-     - location and type of every spare cell, and those that B1 uses
+     - each level
+     - 
+     - CSV from the routed DEF, compared with A0's
+
+- The kit has one extraction rules file with a single model, so the three
+  SPEF files of a level hold the same extraction. They are named by corner
+  so that a flow which reads one file a corner finds them.
+- The port budgets are given against the mean clock arrival of the level's
+  registers. The written SDC names one register clock pin of the routed
+  layout as the reference of each budget, so it holds only standard
+  commands. That pin is named as in the level's own netlist, and a chip that
+  times the engine flat must add the instance's path to it.
+- The timing models leave out the path exceptions that have ``-to`` or
+  ``-through``, so they are pessimistic across the ``reg_clk`` and ``clk``
+  crossing.
+
+Spare-cell map
+~~~~~~~~~~~~~~
+
+The map has one row for each spare cell, the tie cells included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Meaning
+   * - ``instance``, ``set``, ``role``
+     - name ``spare_<set>_<role>``, as placed in sets of ten
+   * - ``master``
+     - cell type
+   * - ``x_um``, ``y_um``
+     - lower-left corner of the placed cell
+   * - ``window``, ``window_box_um``
+     - partitions: window ``c<column>r<row>`` of a 40 um grid that starts at
+       the core's lower-left corner. ``grd_top``: 40 um segment
+       ``s<index>`` of the spine from its west end
+   * - ``used``, ``nets``
+     - ``yes`` where a pin that A0 tied to ``spare_<set>_low`` or left open
+       is wired to another net, and those nets. A tie cell is used where its
+       net reaches a cell outside its own set
+
+Every spare of A0 must keep its type and place in B1, or the map is not
+written. In the current databases the slice has 320 spare cells in 32 sets,
+the kernel 370 in 37 and the top 190 in 19. B1 uses 33 of the kernel's (13
+NAND2, 8 NOR2, 10 INV, one AO22 and one flop) and none of the others.
+
+Base layer XOR
+~~~~~~~~~~~~~~
+
+``make check-xor-<level>`` compares a level's A0 and B1 GDS after
+flattening. Every layer that the kit's layer table puts below V1 is
+compared: well, fin, gate, gate cut, active, both selects, LIG, LISD, V0,
+M1, the SDT and threshold layers, the SRAM markers and the cell boundaries,
+with the pin texts on those layers. The merge writes the DEF's placement
+blockages on 31/0, which the table leaves unnamed, and they are compared as
+well. M2 to M9 and V1 to V9 may change in a metal-only stepping, and the die
+area and text layers carry no mask. Any other layer in either file stops the
+check, as do a missing file and an empty fin, gate, active, LISD, V0 or M1
+layer.
+
+The slice is the same in both steppings and is compared all the same. On
+the current databases all three levels passed with every XOR empty. The B1
+kernel has 31 more M1 shapes than A0 (93 when the top is flattened). They
+are the bottom enclosures of the router's new V1 access points, and all lie
+within A0's M1, so the M1 mask is unchanged.
+
+``make check-xor-selftest`` moves one ``NAND2x1`` of the slice by 0.5 um in
+a copy of its GDS and expects the check to fail, and expects it not to run on
+a missing file:
+
+.. code-block:: text
+
+   moved one NAND2x1_ASAP7_75t_R of grd_slice from (35.694, 35.640) by 0.5 um in x
+   base XOR FAILED on 16 layers: well drawing, well pin, fin drawing, P_SUB pin, Gate drawing, GCut drawing, Active drawing, Nselect drawing, Pselect drawing, LIG drawing, LISD drawing, V0 drawing, M1 drawing, M1 pin, SDT drawing, BOUNDARY drawing
+   base XOR: cannot run: /work/main/build/checks/base_xor/absent.gds is missing
+   base XOR self-test passed
+
+What integration must do
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Land the chip's M8 grid on the top's M7 straps at the feed points of
+  Power, at least as densely as assumed there.
+- Route the FFT-array buses in the reserved M7 bands only, with each engine
+  on the 24 um band grid (see M7 reservation). The top's LEF leaves the
+  bands open and obstructs the rest of M7.
+- Take B1 only once the fill neighbor has approved the early buffer release
+  (see B1 tile overlap and the fill neighbor). Until then A0's views stand.
+- Leave the partitions' clock pins alone. Each has delay buffers in front of
+  it in the top's netlist, set by the top's clock tree so that partition and
+  top registers line up within the 30 ps crossing skew. Flat timing must read
+  the top's netlist with its SPEF, and the top's Liberty already holds the
+  resulting latency, so the chip's tree balances ``clk`` as one pin.
