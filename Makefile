@@ -6,6 +6,8 @@ include tools/tools.mk
 include checks/checks.mk
 include checks/flat.mk
 include eco/b1.mk
+include flow/eco.mk
+include flow/handoff.mk
 
 BUILD ?= build
 PYTHON ?= python3
@@ -145,19 +147,24 @@ bench:
 # Every level rebuilt to GDS, the sign-off command on each configuration, then the project's
 # own checks; one line a level and a check in build/signoff/summary.txt.
 SIGNOFF_THREADS ?= 4
+SIGNOFF_TOP_THREADS ?= 5
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITIONS := grd_slice grd_kernel
-SIGNOFF_PARTITION_CONFIGS := grd_slice grd_kernel
-SIGNOFF_TOP_CONFIGS := grd_top
-SIGNOFF_STEPPING_BUILDS :=
+SIGNOFF_PARTITION_CONFIGS := grd_slice grd_kernel grd_kernel_b1
+SIGNOFF_TOP_CONFIGS := grd_top grd_top_b1
+# Stepping B1: the kernel's ECO starts from A0's routed kernel, the top's GDS from A0's top.
+SIGNOFF_PARTITION_STEPPING_BUILDS := b1-rtl eco-b1
+SIGNOFF_TOP_STEPPING_BUILDS := gds-b1-top
 SIGNOFF_OWN_CHECKS := checks flat-timing ir-slices $(foreach level,$(LEVELS),check-routed-$(level)) \
-  $(foreach level,$(LEVELS),check-floorplan-$(level))
+  $(foreach level,$(LEVELS),check-floorplan-$(level)) eq-b1 check-eco-b1 check-eco-b1-selftest \
+  check-xor check-xor-selftest handoff
 
 signoff:
 	@BUILD=$(BUILD) BUILD_RELATIVE=build MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" SIGNOFF_THREADS=$(SIGNOFF_THREADS) \
-	  SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" PNR_THREADS=$(PNR_THREADS) PARTITIONS="$(SIGNOFF_PARTITIONS)" \
-	  PARTITION_CONFIGS="$(SIGNOFF_PARTITION_CONFIGS)" TOP_CONFIGS="$(SIGNOFF_TOP_CONFIGS)" \
-	  STEPPING_BUILDS="$(SIGNOFF_STEPPING_BUILDS)" OWN_CHECKS="$(SIGNOFF_OWN_CHECKS)" bash flow/signoff_all.sh
+	  SIGNOFF_TOP_THREADS=$(SIGNOFF_TOP_THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" PNR_THREADS=$(PNR_THREADS) \
+	  PARTITIONS="$(SIGNOFF_PARTITIONS)" PARTITION_CONFIGS="$(SIGNOFF_PARTITION_CONFIGS)" \
+	  TOP_CONFIGS="$(SIGNOFF_TOP_CONFIGS)" PARTITION_STEPPING_BUILDS="$(SIGNOFF_PARTITION_STEPPING_BUILDS)" \
+	  TOP_STEPPING_BUILDS="$(SIGNOFF_TOP_STEPPING_BUILDS)" OWN_CHECKS="$(SIGNOFF_OWN_CHECKS)" bash flow/signoff_all.sh
 
 # CI
 # The layout provides the slice's flow through global placement and the floorplan check.
