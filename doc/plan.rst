@@ -755,8 +755,11 @@ grd_kernel  82.30 x 108.54    81.22 x 107.46    8,727       54.0%
 grd_top     383.40 x 123.93   382.32 x 122.85   46,968      see below
 ==========  ================  ================  ==========  ===========
 
-If a slice comes out larger than its estimate, the outline follows it and we
-keep the four lanes.
+The sign-off limits hold these outlines as goals on the die area: grd_slice at
+most 7,796 um2, grd_kernel 8,933 um2 and grd_top 47,515 um2, the areas at the
+RTL freeze. If a slice came out larger than its estimate, the outline would
+follow it and we would keep the four lanes; the goal would then fail until the
+limits were renewed.
 
 Top outline
 ~~~~~~~~~~~
