@@ -183,6 +183,20 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call xor_level,$(level))))
 
 check-xor: $(foreach level,$(HANDOFF_LEVELS),check-xor-$(level))
 
+# UNCHANGED LEVELS
+# B1 changes the kernel alone: the slice's and the top's netlists and the slice's GDS are the
+# same files in both hand-off sets, so their equality is an identity of bytes. The kernel's
+# netlists must differ, or the comparison would prove nothing.
+B1_UNCHANGED := grd_slice.v grd_slice.gds grd_top.v
+check-b1-unchanged: handoff-a0 handoff-b1
+	@for file in $(B1_UNCHANGED); do \
+	  cmp -s $(HANDOFF)/a0/$$file $(HANDOFF)/b1/$$file \
+	    || { echo "B1 unchanged levels: $$file differs between A0 and B1"; exit 1; }; \
+	  echo "B1 unchanged levels: $$file identical in A0 and B1"; done
+	@! cmp -s $(HANDOFF)/a0/grd_kernel.v $(HANDOFF)/b1/grd_kernel.v \
+	  || { echo "B1 unchanged levels: the kernel's netlists are identical, so B1 was not built"; exit 1; }
+	@echo "B1 unchanged levels: grd_kernel.v differs, as the ECO changes it"
+
 # A copy of the slice with one cell moved must fail, and a missing file must not pass.
 check-xor-selftest:
 	@$(call handoff_require,$(BUILD)/grd_slice/pnr/9_final.gds)
@@ -197,5 +211,5 @@ check-xor-selftest:
 	  [ $$status -eq 2 ] || { echo "base XOR self-test: a missing file gave exit $$status, not 2"; exit 1; }
 	@echo "base XOR self-test passed"
 
-.PHONY: gds-b1-top b1-kernel-built handoff $(foreach s,$(HANDOFF_STEPPINGS),handoff-$(s) check-handoff-$(s)) \
+.PHONY: gds-b1-top b1-kernel-built check-b1-unchanged handoff $(foreach s,$(HANDOFF_STEPPINGS),handoff-$(s) check-handoff-$(s)) \
   check-xor check-xor-selftest $(foreach level,$(HANDOFF_LEVELS),check-xor-$(level))
