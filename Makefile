@@ -157,7 +157,7 @@ SIGNOFF_PARTITION_STEPPING_BUILDS := b1-rtl eco-b1
 SIGNOFF_TOP_STEPPING_BUILDS := gds-b1-top
 SIGNOFF_OWN_CHECKS := checks flat-timing ir-slices $(foreach level,$(LEVELS),check-routed-$(level)) \
   $(foreach level,$(LEVELS),check-floorplan-$(level)) eq-b1 check-eco-b1 check-eco-b1-selftest \
-  check-xor check-xor-selftest handoff check-b1-unchanged
+  check-xor check-xor-selftest handoff check-b1-unchanged flat-timing-b1
 
 signoff:
 	@BUILD=$(BUILD) BUILD_RELATIVE=build MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" SIGNOFF_THREADS=$(SIGNOFF_THREADS) \

@@ -128,3 +128,16 @@ gds-b1: $(B1_PNR)/9_final.gds
 views-b1: $(B1_VIEWS)/grd_kernel.lef
 
 .PHONY: synth-b1 eco-b1 eq-b1 gds-b1 views-b1 check-eco-b1 check-eco-b1-selftest
+
+# FLAT TIMING OF B1
+# The flat design with the B1 kernel: A0's top and slices and the B1 kernel, linked into a
+# tree of their own and timed as A0's (make flat-timing), crossing skew included.
+B1_FLAT_TREE := $(B1_DIR)/flat_tree
+flat-timing-b1: $(B1_PNR)/9_final.odb $(B1_VIEWS)/grd_kernel.lef
+	@rm -rf $(B1_FLAT_TREE) && mkdir -p $(B1_FLAT_TREE)
+	@ln -s $(abspath $(BUILD))/grd_top $(B1_FLAT_TREE)/grd_top
+	@ln -s $(abspath $(BUILD))/grd_slice $(B1_FLAT_TREE)/grd_slice
+	@ln -s $(B1_KERNEL) $(B1_FLAT_TREE)/grd_kernel
+	@$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(B1_FLAT_TREE) FLAT_DIR=$(B1_DIR)/flat
+
+.PHONY: flat-timing-b1
