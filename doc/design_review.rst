@@ -12,7 +12,8 @@ every finding, and Smithsonite-GRD plan gives the result.
 
 The table keeps the fifteen findings. Testbench runs are named by their
 ``+test=`` argument, and flow runs by their stage. A covering run that does
-not exist yet is marked as planned.
+did not exist when the table was written was marked as planned; every such
+run now exists.
 
 .. list-table::
    :header-rows: 1
@@ -53,8 +54,10 @@ not exist yet is marked as planned.
      - A0 gives out-of-tile taps weight zero, so its coordinate split already
        flags each axis. B1 ORs the flags into a spare flop and reuses the
        sticky-bit clear decode.
-     - +test=edges on A0, windows across each tile edge on each axis; planned:
-       the same on B1, and the gate and flop count in the ECO's run record
+     - +test=edges on A0, windows across each tile edge on each axis;
+       +test=halo on B1 (benches of grd_kernel_b1 and grd_top_b1), each axis
+       at each tile edge; the halo change's spare count by make check-eco-b1
+       (18 gates and one flop)
    * - 4
      - Closed clock gates block the reset
      - A register bank's gate enable is 0 throughout reset, so its flops never
@@ -98,8 +101,9 @@ not exist yet is marked as planned.
        (76%).
      - global route of grd_top, with its congestion lines in run records
        top-route and top-spine-density: 13 tracks of overflow remain in run
-       top-13, which detailed routing closes; planned: a global route with
-       none
+       top-13, which detailed routing closes; soft blockages beside the
+       landing straps brought it to 9 (top-landing-columns), and no variant
+       reached zero
    * - 8
      - Two column lanes miss the 3D targets
      - At 2 lanes a 3D sample takes eight cycles and its result comes at about
@@ -148,8 +152,8 @@ not exist yet is marked as planned.
      - minor
      - The mode travels with every command, z word and tag word, and the z
        path's clock gate follows the ``zw_valid`` pipeline.
-     - +test=backtoback switching between 2D and 3D tiles on A0; planned: on
-       B1
+     - +test=backtoback switching between 2D and 3D tiles on A0 and on B1,
+       and +test=overlap on B1 with every pair of modes back to back
    * - 14
      - 64x256 pin channels too narrow
      - The 256 read and 256 write pins on consecutive M4 tracks need about 15
@@ -246,10 +250,10 @@ and run on the design as it stood. The table keeps them.
      - A 2D sample has z = 0, whose window starts at -1, so an OR of all
        axis flags would set the halo bit for samples well inside the tile,
        and a no-sample word with zero coordinates would set it too.
-     - not built yet: B1 takes the z flags only in 3D and any flag only with
-       ``iss_valid``, which A0 registers in the same cycle as the flags
-     - planned: the B1 sign-off bench with a 2D sample inside the tile at
-       z = 0 and a no-sample word at zero coordinates, neither of which may
+     - B1 takes the z flags only in 3D and any flag only with ``iss_valid``,
+       which A0 registers in the same cycle as the flags
+     - +test=halo on B1, with 2D samples inside the tile at z = 0 and
+       no-sample words at zero coordinates in both modes, none of which may
        set ``HALO``
 
 Later work that changes the architecture is reviewed in the same way before

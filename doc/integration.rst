@@ -291,7 +291,7 @@ a missing file:
 
    moved one NAND2x1_ASAP7_75t_R of grd_slice from (35.694, 35.640) by 0.5 um in x
    base XOR FAILED on 16 layers: well drawing, well pin, fin drawing, P_SUB pin, Gate drawing, GCut drawing, Active drawing, Nselect drawing, Pselect drawing, LIG drawing, LISD drawing, V0 drawing, M1 drawing, M1 pin, SDT drawing, BOUNDARY drawing
-   base XOR: cannot run: /work/main/build/checks/base_xor/absent.gds is missing
+   base XOR: cannot run: build/checks/base_xor/absent.gds is missing
    base XOR self-test passed
 
 What integration must do

@@ -689,6 +689,22 @@ rewiring spare cells only. Both steppings are delivered.
   patched RTL, and a sign-off run of its own with the same limits and a
   ``[frozen]`` table.
 
+How B1 is built
+~~~~~~~~~~~~~~~
+
+- The ECO reads A0's routed kernel as it lies. It finds the nets of the
+  changed logic in the routed netlist by their function, maps the new logic
+  onto the spare gates' functions, and gives each gate the nearest free
+  spare of its kind. The rewired nets lose their wires and are routed again
+  incrementally; nothing else is touched.
+- Only the kernel changes. The halo flag takes one spare flop, which keeps
+  its place on its scan chain, and the tile overlap takes gates alone.
+- The B1 top is A0's top layout, merged with the B1 kernel's GDS and timed
+  through the B1 kernel's views. Its sign-off configuration freezes the top's
+  netlist and every layer of its own drawing against A0.
+- The spares that a change takes are counted by the registers that they
+  feed, so the two changes are counted apart.
+
 Main sizes and margins
 ----------------------
 
@@ -841,15 +857,15 @@ about 330 ps between setup at SS and hold at FF.
 Hold margins
 ~~~~~~~~~~~~
 
-A partition times its crossed inputs with a minimum input delay of zero at
-its registers' mean clock arrival, so hold on those inputs is judged as if the
+A partition times its crossed inputs with a minimum input delay of zero at its
+registers' mean clock arrival, so hold on those inputs is judged as if the
 top's flop changed its output with no clock-to-output time and no wire. The
-slice's thinnest hold at FF is of this kind (+2.6 ps in the slice's own
-timing, ``fill_addr`` and its neighbours, which come from the top's fill
-registers). In the flat design the same endpoints see the top flop's
-clock-to-output and the wire to the slice, and the slices' worst hold at FF
-is +7.4 to +9.4 ps (make flat-timing at the commit of the top-landing-columns
-record). The slice's own margin is therefore a lower bound, and the zero
+slice's thinnest hold at FF is of this kind (+2.0 ps in the slice's sign-off
+and +2.6 ps in the layout's own timing, ``fill_addr`` and its neighbours,
+which come from the top's fill registers). In the flat design the same
+endpoints see the top flop's clock-to-output and the wire to the slice, and
+the slices' worst hold at FF is +8.0 to +9.4 ps (make flat-timing in run
+signoff-1). The slice's own margin is therefore a lower bound, and the zero
 minimum delay stays, because a larger one would rest on one top layout.
 
 The top's thinnest hold at FF is a scan hop (+3.8 ps in top-13), from a spare
