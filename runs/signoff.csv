@@ -18,6 +18,29 @@ grd_kernel,setup_slack_ns,0.030231
 grd_kernel,synth_cells,9306
 grd_kernel,timed_endpoints,10048
 grd_kernel,wire_length_um,94175.6
+grd_kernel_b1,bench_cycles,9109
+grd_kernel_b1,bench_issue_gap_2d_max,6
+grd_kernel_b1,bench_issue_gap_2d_min,6
+grd_kernel_b1,bench_issue_gap_3d_max,9
+grd_kernel_b1,bench_issue_gap_3d_min,9
+grd_kernel_b1,bench_latency_2d_max,14
+grd_kernel_b1,bench_latency_2d_min,14
+grd_kernel_b1,bench_latency_3d_max,20
+grd_kernel_b1,bench_latency_3d_min,20
+grd_kernel_b1,bench_samples_per_cycle_2d,1
+grd_kernel_b1,bench_samples_per_cycle_3d,0.25
+grd_kernel_b1,cell_area_um2,1731.94
+grd_kernel_b1,core_area_um2,8727.47
+grd_kernel_b1,die_area_um2,8932.41
+grd_kernel_b1,excepted_endpoints,0
+grd_kernel_b1,exceptions,2
+grd_kernel_b1,hold_slack_ns,0.008622
+grd_kernel_b1,period_ns,0.943
+grd_kernel_b1,power_mw,25.5712
+grd_kernel_b1,setup_slack_ns,0.030236
+grd_kernel_b1,synth_cells,9311
+grd_kernel_b1,timed_endpoints,10050
+grd_kernel_b1,wire_length_um,94457.4
 grd_slice,bench_cycles,9120
 grd_slice,bench_latency_2d_max,14
 grd_slice,bench_latency_2d_min,14
@@ -44,17 +67,42 @@ grd_top,bench_latency_3d_max,20
 grd_top,bench_latency_3d_min,20
 grd_top,bench_samples_per_cycle_2d,1
 grd_top,bench_samples_per_cycle_3d,0.25
-grd_top,cell_area_um2,928.761
+grd_top,cell_area_um2,941.693
 grd_top,core_area_um2,46968
 grd_top,die_area_um2,47514.8
 grd_top,excepted_endpoints,320
 grd_top,exceptions,14
-grd_top,hold_slack_ns,0.003827
+grd_top,hold_slack_ns,0.004847
 grd_top,latency_spread,0
 grd_top,max_delays_ns,10.943
 grd_top,period_ns,0.943
-grd_top,power_mw,205.835
-grd_top,setup_slack_ns,0.064143
+grd_top,power_mw,206.012
+grd_top,setup_slack_ns,0.077587
 grd_top,synth_cells,4266
 grd_top,timed_endpoints,4990
-grd_top,wire_length_um,105433
+grd_top,wire_length_um,114133
+grd_top_b1,bench_cycles,9109
+grd_top_b1,bench_issue_gap_2d_max,6
+grd_top_b1,bench_issue_gap_2d_min,6
+grd_top_b1,bench_issue_gap_3d_max,9
+grd_top_b1,bench_issue_gap_3d_min,9
+grd_top_b1,bench_latency_2d_max,14
+grd_top_b1,bench_latency_2d_min,14
+grd_top_b1,bench_latency_3d_max,20
+grd_top_b1,bench_latency_3d_min,20
+grd_top_b1,bench_samples_per_cycle_2d,1
+grd_top_b1,bench_samples_per_cycle_3d,0.25
+grd_top_b1,cell_area_um2,941.693
+grd_top_b1,core_area_um2,46968
+grd_top_b1,die_area_um2,47514.8
+grd_top_b1,excepted_endpoints,320
+grd_top_b1,exceptions,14
+grd_top_b1,hold_slack_ns,0.004847
+grd_top_b1,latency_spread,0
+grd_top_b1,max_delays_ns,10.943
+grd_top_b1,period_ns,0.943
+grd_top_b1,power_mw,206.015
+grd_top_b1,setup_slack_ns,0.077587
+grd_top_b1,synth_cells,4266
+grd_top_b1,timed_endpoints,4990
+grd_top_b1,wire_length_um,114133
