@@ -49,7 +49,8 @@ handoff_session = cd $(HANDOFF_WORK)/$(1) && $(call handoff_env,$(1),$(2)) PNR_C
   > $(6).log 2>&1 || { tail -20 $(6).log; echo "hand-off $(4) of $(2) $(1) failed, see $(HANDOFF_WORK)/$(1)/$(6).log"; exit 1; }
 
 # B1 TOP GDS
-# A0's top layout merged again, with the B1 kernel's GDS in place of A0's.
+# A0's top layout merged again, with the B1 kernel's GDS in place of A0's. The B1 top's
+# database is a copy of A0's DEF, which its sign-off compares with A0's own.
 B1_TOP_PARTITION_GDS := $(B1_DIR)/grd_kernel/pnr/9_final.gds $(BUILD)/grd_slice/pnr/9_final.gds
 B1_TOP_LEFS := $(B1_DIR)/grd_kernel/views/grd_kernel.lef $(BUILD)/grd_slice/views/grd_slice.lef
 
@@ -60,7 +61,8 @@ $(B1_TOP)/9_final_gds.inputs: FORCE
 	  $(CELL_GDS) $(B1_TOP_PARTITION_GDS) $(B1_TOP_LEFS),$(GDS_ALLOW_EMPTY))
 
 $(B1_TOP)/9_final.gds: $(B1_TOP)/9_final_gds.inputs
-	$(PYTHON) $(FLOW_DIR)/def_unique_vias.py --prefix grd_top $(grd_top_dir)/9_final.def $(B1_TOP)/9_final_gds.def
+	cp $(grd_top_dir)/9_final.def $(B1_TOP)/9_final.def
+	$(PYTHON) $(FLOW_DIR)/def_unique_vias.py --prefix grd_top $(B1_TOP)/9_final.def $(B1_TOP)/9_final_gds.def
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(B1_TOP)/klayout.lyt --reference-dir $(B1_TOP) --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(B1_TOP_LEFS)

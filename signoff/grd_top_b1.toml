@@ -8,10 +8,10 @@ patience = 2
 build = "build"
 
 # B1 is A0's top layout with the B1 kernel: the same DEF and netlist, and a GDS merged
-# again with the B1 kernel's (make gds-b1-grd_top).
+# again with the B1 kernel's (make gds-b1-top), whose DEF is a copy of A0's.
 [files]
 synth = "$build/grd_top/synth/netlist.v"
-def = "$build/grd_top/pnr/9_final.def"
+def = "$build/b1/grd_top/pnr/9_final.def"
 gds = "$build/b1/grd_top/pnr/9_final.gds"
 
 # SUPPLY
