@@ -186,15 +186,18 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call xor_level,$(level))))
 check-xor: $(foreach level,$(HANDOFF_LEVELS),check-xor-$(level))
 
 # UNCHANGED LEVELS
-# B1 changes the kernel alone: the slice's and the top's netlists and the slice's GDS are the
-# same files in both hand-off sets, so their equality is an identity of bytes. The kernel's
-# netlists must differ, or the comparison would prove nothing.
+# B1 changes the kernel alone: the slice's and the top's netlists, the top's DEF and the
+# slice's GDS are the same files in both steppings, so their equality is an identity of
+# bytes. The kernel's netlists must differ, or the comparison would prove nothing.
 B1_UNCHANGED := grd_slice.v grd_slice.gds grd_top.v
 check-b1-unchanged: handoff-a0 handoff-b1
 	@for file in $(B1_UNCHANGED); do \
 	  cmp -s $(HANDOFF)/a0/$$file $(HANDOFF)/b1/$$file \
 	    || { echo "B1 unchanged levels: $$file differs between A0 and B1"; exit 1; }; \
 	  echo "B1 unchanged levels: $$file identical in A0 and B1"; done
+	@cmp -s $(grd_top_dir)/9_final.def $(B1_TOP)/9_final.def \
+	  || { echo "B1 unchanged levels: the B1 top's DEF differs from A0's"; exit 1; }
+	@echo "B1 unchanged levels: the top's DEF identical in A0 and B1"
 	@! cmp -s $(HANDOFF)/a0/grd_kernel.v $(HANDOFF)/b1/grd_kernel.v \
 	  || { echo "B1 unchanged levels: the kernel's netlists are identical, so B1 was not built"; exit 1; }
 	@echo "B1 unchanged levels: grd_kernel.v differs, as the ECO changes it"

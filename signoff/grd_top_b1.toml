@@ -286,11 +286,10 @@ stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement"
 
 # METAL-ONLY CHANGE
-# The top itself is not touched by B1: every layer of its own drawing stays as in A0.
-[frozen]
-start = "$build/grd_top/pnr/9_final.def"
-keep = ["netlist", "placement", "clock_tree", "base_layers", "pins", "outline", "ports"]
-layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+# B1 does not touch the top: its DEF is A0's, byte for byte, and the frozen check refuses a
+# start that is the final layout itself. So this configuration freezes nothing; make
+# check-b1-unchanged finds the top's DEF and netlist identical in A0 and B1, and make
+# check-xor-grd_top finds its base layers unchanged with the B1 kernel merged in.
 
 # ISSUE GAP
 # The next tile issues 6 cycles after a 2D tile's end word and 9 after a 3D one.
