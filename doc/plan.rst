@@ -868,9 +868,11 @@ the slices' worst hold at FF is +8.0 to +9.4 ps (make flat-timing in run
 signoff-1). The slice's own margin is therefore a lower bound, and the zero
 minimum delay stays, because a larger one would rest on one top layout.
 
-The top's thinnest hold at FF is a scan hop (+3.8 ps in top-13), from a spare
-flop's ``QN`` to the scan input of the next flop on its chain, both under one
-clock leaf. It is timed in both modes, but only shift mode uses it. Its
+The top's thinnest hold at FF is +4.8 ps in sign-off (run signoff-1), from
+the register port's write data input to the register that takes it in
+(``reg_wdata`` to ``u_reg_port.cross_wdata``), with the port's minimum input
+delay of zero at the mean ``reg_clk`` arrival. Earlier layouts had their
+thinnest hold on a scan hop under one clock leaf (+3.8 ps in top-13). Either
 margin comes from the hold repair's 5 ps target, less the difference between
 the router's parasitics and the extracted ones. Flat timing reads the top's
 worst hold as +5.0 ps.
