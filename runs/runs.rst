@@ -470,3 +470,91 @@ are estimates.
      - 0 router, deck pass on 102 of 507 windows
      - die 47,515, IR 0.58/0.55%
      - top-signoff-final
+   * - top-14
+     - a3b65f6
+     - grd_top
+     - route, landing columns and derived clock pin delays (the router's timing)
+     - +73.2
+     - 0
+     - +5.3
+     - 9
+     - 0
+     - flat +24.4 / +5.0, crossing skew 24.6/17.9 ps
+     - top-landing-columns
+   * - signoff-1
+     - 929bcc0
+     - grd_slice
+     - make signoff from a clean checkout: full sign-off
+     - +44.1
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - die 7,795, IR 0.34/0.61%
+     - release-1.0
+   * - signoff-1
+     - 929bcc0
+     - grd_kernel
+     - make signoff: full sign-off
+     - +30.2
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - die 8,932, IR 0.53/0.49%
+     - release-1.0
+   * - signoff-1
+     - 929bcc0
+     - grd_kernel_b1
+     - make signoff: ECO on A0's kernel, full sign-off
+     - +30.2
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 14 + 0 and 18 + 1 spares, 71 nets rerouted
+     - release-1.0
+   * - signoff-1
+     - 929bcc0
+     - grd_top
+     - make signoff: full sign-off
+     - +77.6
+     - 0
+     - +4.8
+     - 9
+     - 0 router, deck pass on 102 of 507 windows
+     - die 47,515, IR 0.52/0.43%
+     - release-1.0
+   * - signoff-1
+     - 929bcc0
+     - all
+     - make signoff: flat timing
+     - +24.4
+     - 0
+     - +5.0
+     - n/a
+     - n/a
+     - crossing skew 24.6/17.9 ps
+     - release-1.0
+   * - signoff-1
+     - 929bcc0
+     - grd_top_b1
+     - make signoff: full sign-off, failed on frozen alone
+     - +77.6
+     - 0
+     - +4.8
+     - 9
+     - 0 router, deck pass on 102 of 507 windows
+     - failed only frozen; IR 0.52/0.43%
+     - release-1.0
+   * - release-1.0
+     - b8f2179, f533f1c
+     - all five
+     - signoff run --release on each configuration
+     - as signoff-1
+     - 0
+     - as signoff-1
+     - as signoff-1
+     - as signoff-1
+     - SIGNOFF PASS on all five with the release bars
+     - release-1.0
