@@ -133,11 +133,11 @@ partitions' own runs and the SRAMs' typical views (estimates).
   ECO touched 70 nets (sign-off counts 71 rerouted) and used 14 spare gates
   for the tile overlap and 18 gates and one flop for the halo flag; the
   router read +24.4 ps setup and +8.6 ps hold on the B1 kernel, and at least
-  +236 ps setup at SS through the rewired nets. eqcheck proved the B1
-  kernel's routed netlist equal to the patched RTL. The base-layer XOR found
-  19 layers compared and every XOR empty at each level, and its self-test
-  failed on a moved cell as it must. ``make handoff`` wrote 36 views for
-  each stepping.
+  +236 ps setup at SS through the rewired nets. The equivalence check proved
+  the B1 kernel's routed netlist equal to the patched RTL. The base-layer
+  XOR found 19 layers compared and every XOR empty at each level, and its
+  self-test failed on a moved cell as it must. ``make handoff`` wrote 36
+  views for each stepping.
 - The top's global route ended with 9 tracks of overflow against the
   adjusted capacity, all with free tracks; the partitions' ended with none.
   The router then left no marker at any level.
