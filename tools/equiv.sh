@@ -12,7 +12,11 @@ libs=()
 for lib in $EQUIV_LIBS; do
   libs+=(--lib "$lib")
 done
-${SYNTH:-gatesyn} ref --top "$top" "${libs[@]}" --remove-port scan_out \
+boxes=()
+for box in ${EQUIV_BLACKBOXES:-}; do
+  boxes+=(--blackbox "$box")
+done
+${SYNTH:-gatesyn} ref --top "$top" "${libs[@]}" "${boxes[@]}" --remove-port scan_out \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" $EQUIV_FILES > "$work/ref.log" 2>&1 \
   || { tail -20 "$work/ref.log"; echo "reference of $top failed"; exit 1; }
 python3 "$(dirname "$0")/remove_ports.py" "$netlist" "$work/in/netlist.v" --top "$top" --port scan_out
