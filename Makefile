@@ -1,5 +1,10 @@
+# A stepping laid out anew on every layer (STEPPING=c0) takes its own design descriptions and
+# constraints; without it, A0's.
+STEPPING ?=
+stepping_suffix := $(if $(STEPPING),_$(STEPPING))
+
 # Each level is timed by its own constraints and those of the functional mode.
-level_sdc = constraints/$(1).sdc constraints/func.sdc
+level_sdc = constraints/$(1)$(stepping_suffix).sdc constraints/func.sdc
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -8,6 +13,7 @@ include checks/flat.mk
 include eco/b1.mk
 include flow/eco.mk
 include flow/handoff.mk
+include flow/c0.mk
 
 BUILD ?= build
 PYTHON ?= python3
@@ -36,7 +42,7 @@ BLACKBOXES_grd_top := grd_kernel grd_slice
 view_libs = $(if $(filter grd_top,$(1)),$(foreach box,$(BLACKBOXES_grd_top),$(BUILD)/$(box)/views/$(box)_ss.lib))
 
 # SOURCES
-design_json = designs/$(1).json
+design_json = designs/$(1)$(stepping_suffix).json
 design_files = $(if $(wildcard $(call design_json,$(1))),$(shell $(PYTHON) -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_json,$(1))))
 # Each stage reruns when the content of its inputs or settings changes, not their dates: the stamp
@@ -95,6 +101,36 @@ $(slice_equiv).proved: $(slice_equiv).sha
 
 eq-grd_slice: $(slice_equiv).proved
 
+# ROUTED NETLISTS
+# Each level's routed netlist against its RTL, guided by its synthesis; the top keeps the
+# partitions as black boxes, as its synthesis does. C0 proves every level so (make c0-eq-routed).
+define routed_equiv
+$(1)_routed_equiv := $(BUILD)/$(1)/equiv_routed
+$(1)_routed_equiv_env := EQUIV_LIBS='$(KIT_LIBS) $(call sram_libs,$(1))' EQUIV_FILES='$(call design_files,$(1))' \
+  EQUIV_BLACKBOXES='$(BLACKBOXES_$(1))' EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) SYNTH=$(SYNTH) EQUIV=$(EQUIV)
+
+$$($(1)_routed_equiv).sha: FORCE
+	@$$(call require_file,$(BUILD)/$(1)/pnr/9_final.v $$($(1)_synth)/inputs.sha)
+	@$$(call stamp,$$@,$(call design_files,$(1)) $(KIT_LIBS) $(call sram_libs,$(1)) $(EQUIV_SCRIPT) tools/remove_ports.py \
+	  tools/tools.mk $(BUILD)/$(1)/pnr/9_final.v $$($(1)_synth)/inputs.sha,$$($(1)_routed_equiv_env))
+
+$$($(1)_routed_equiv).proved: $$($(1)_routed_equiv).sha
+	@echo "equivalence of $(1): $(BUILD)/$(1)/pnr/9_final.v against the RTL"
+	@rm -f $$@ && rm -rf $$($(1)_routed_equiv) && mkdir -p $$($(1)_routed_equiv)
+	@$$($(1)_routed_equiv_env) $(EQUIV_RUN) $(1) $(BUILD)/$(1)/pnr/9_final.v $$($(1)_synth)/stages $$($(1)_routed_equiv)
+	@touch $$@
+
+eq-routed-$(1): $$($(1)_routed_equiv).proved
+.PHONY: eq-routed-$(1)
+endef
+
+# The equivalence reads what the layout has left and never rebuilds it.
+require_file = for file in $(1); do test -f $$file || { echo "equivalence: $$file is missing"; exit 1; }; done
+
+$(foreach level,$(LEVELS),$(eval $(call routed_equiv,$(level))))
+
+eq-routed: $(foreach level,$(LEVELS),eq-routed-$(level))
+
 # EARLY SIGN-OFF
 # Each level is judged on its placed DEF where the layout has written one, else on its synthesized netlist.
 EARLY_DEF_grd_slice ?= $(BUILD)/grd_slice/pnr/5_dpl.def
@@ -116,16 +152,18 @@ early: $(foreach level,$(LEVELS),early-$(level))
 # The slices sit at four offsets to the top's M7 straps. The slice's drop is judged with the
 # landing points of each instance, from the routed top and slice.
 SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
+# The folder that the configurations' build paths start from; a stepping's own build lies below it.
+SIGNOFF_BUILD ?= $(BUILD)
 
 ir-slices:
 	@mkdir -p $(BUILD)/ir
 	@for instance in $(SLICE_INSTANCES); do \
 	  $(PYTHON) flow/partition_feed_points.py --top-def $(BUILD)/grd_top/pnr/9_final.def --instance $$instance \
-	    --partition-def $(BUILD)/grd_slice/pnr/9_final.def --config signoff/grd_slice.toml \
+	    --partition-def $(BUILD)/grd_slice/pnr/9_final.def --config signoff/grd_slice$(stepping_suffix).toml \
 	    --out $(BUILD)/ir/grd_slice_$$instance.toml || exit 1; \
 	done
 	@status=0; for instance in $(SLICE_INSTANCES); do \
-	  $(SIGNOFF) run $(BUILD)/ir/grd_slice_$$instance.toml -j 2 --only ir -v -D build=$(BUILD) \
+	  $(SIGNOFF) run $(BUILD)/ir/grd_slice_$$instance.toml -j 2 --only ir -v -D build=$(SIGNOFF_BUILD) \
 	    --out $(BUILD)/signoff/grd_slice.ir_$$instance > $(BUILD)/ir/$$instance.log 2>&1; \
 	  grep -E "^(PASS|FAIL) +ir|drop/" $(BUILD)/ir/$$instance.log | sed "s/^/$$instance: /"; \
 	  grep -q "^PASS  *ir" $(BUILD)/ir/$$instance.log || status=1; \
@@ -146,18 +184,21 @@ bench:
 # WHOLE SIGN-OFF
 # Every level rebuilt to GDS, the sign-off command on each configuration, then the project's
 # own checks; one line a level and a check in build/signoff/summary.txt.
-SIGNOFF_THREADS ?= 4
+SIGNOFF_THREADS ?= 3
 SIGNOFF_TOP_THREADS ?= 5
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITIONS := grd_slice grd_kernel
-SIGNOFF_PARTITION_CONFIGS := grd_slice grd_kernel grd_kernel_b1
-SIGNOFF_TOP_CONFIGS := grd_top grd_top_b1
+SIGNOFF_PARTITION_CONFIGS := grd_slice grd_kernel grd_kernel_b1 grd_slice_c0 grd_kernel_c0
+SIGNOFF_TOP_CONFIGS := grd_top grd_top_b1 grd_top_c0
 # Stepping B1: the kernel's ECO starts from A0's routed kernel, the top's GDS from A0's top.
-SIGNOFF_PARTITION_STEPPING_BUILDS := b1-rtl eco-b1
+# Stepping C0 is laid out anew at every level, in its own build folder.
+SIGNOFF_PARTITION_STEPPING_BUILDS := b1-rtl eco-b1 c0-layout
 SIGNOFF_TOP_STEPPING_BUILDS := gds-b1-top
-SIGNOFF_OWN_CHECKS := checks flat-timing ir-slices $(foreach level,$(LEVELS),check-routed-$(level)) \
-  $(foreach level,$(LEVELS),check-floorplan-$(level)) eq-b1 check-eco-b1 check-eco-b1-selftest \
-  check-xor check-xor-selftest handoff check-b1-unchanged flat-timing-b1
+SIGNOFF_LEVEL_CHECKS := checks flat-timing ir-slices $(foreach level,$(LEVELS),check-routed-$(level)) \
+  $(foreach level,$(LEVELS),check-floorplan-$(level))
+SIGNOFF_OWN_CHECKS := $(SIGNOFF_LEVEL_CHECKS) eq-b1 check-eco-b1 check-eco-b1-selftest \
+  check-xor check-xor-selftest handoff check-b1-unchanged flat-timing-b1 \
+  $(addprefix c0-,$(SIGNOFF_LEVEL_CHECKS) eq-routed) check-c0-pins check-c0-pins-selftest
 
 signoff:
 	@BUILD=$(BUILD) BUILD_RELATIVE=build MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" SIGNOFF_THREADS=$(SIGNOFF_THREADS) \
@@ -180,5 +221,5 @@ ci:
 	  else echo "ci: $$step failed"; failed=$$((failed + 1)); fi; \
 	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: synth eq-grd_slice early ir-slices bench signoff ci FORCE
+.PHONY: synth eq-grd_slice eq-routed early ir-slices bench signoff ci FORCE
 FORCE:

@@ -10,7 +10,7 @@ FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
 
 # The top's constraints time the flat design; each level alone takes its own.
-flat_sdc = $(FLAT_ROOT)/constraints/$(if $(filter flat,$(1)),grd_top,$(1))$(if $(filter shift,$(2)),.shift).sdc \
+flat_sdc = $(FLAT_ROOT)/constraints/$(if $(filter flat,$(1)),grd_top,$(1))$(if $(filter shift,$(2)),.shift,$(stepping_suffix)).sdc \
   $(FLAT_ROOT)/constraints/$(2).sdc
 
 flat_session = FLAT_VIEW=$(1) FLAT_CORNER=$(2) FLAT_BUILD=$(FLAT_BUILD) FLAT_SPEF_DIR=$(FLAT_DIR) \

@@ -1,7 +1,10 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-set clk_period 943
+# A stepping's own constraints set the period before they read these; A0 and B1 run at 1.06 GHz.
+if {![info exists clk_period]} {
+  set clk_period 943
+}
 set clk_setup_uncertainty 28
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup $clk_setup_uncertainty [get_clocks clk]

@@ -1,7 +1,10 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-set clk_period 943
+# A stepping's own constraints set the period before they read these; A0 and B1 run at 1.06 GHz.
+if {![info exists clk_period]} {
+  set clk_period 943
+}
 set reg_clk_period 5000
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]

@@ -33,6 +33,9 @@ DENSITY_grd_kernel := 0.62
 DENSITY_grd_top := 0.45
 # Room kept in the top's spine on either side of each landing strap's via stack.
 LANDING_CLEARANCE_grd_top ?= 0.3
+# Rails that each landing strap's via stacks reach in the spine: every rail, or every other
+# rail of the strap's net (alternate), which frees the tracks beside the inner straps.
+LANDING_RAILS_grd_top ?= every
 # Synchronizer first stages stay off the chains.
 SCAN_EXCLUDE ?= *meta*
 
@@ -41,8 +44,12 @@ macro_lefs = $(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(m).lef) \
 macro_libs = $(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
   $(if $(filter grd_top,$(1)),$(BUILD)/grd_kernel/views/grd_kernel_ss.lib $(BUILD)/grd_slice/views/grd_slice_ss.lib)
 pnr_netlist = $(BUILD)/$(1)/synth/netlist.v
-# Both partitions share one height, which is set from the areas of both.
-floorplan_netlists = $(if $(filter grd_top,$(1)),$(call pnr_netlist,$(1)),$(foreach level,grd_kernel grd_slice,$(call pnr_netlist,$(level))))
+# Both partitions share one height, which is set from the areas of both. A stepping that keeps
+# A0's outlines sizes its partitions from A0's netlists (FLOORPLAN_BUILD, A0's build folder); the
+# top's die follows from the partitions alone.
+FLOORPLAN_BUILD ?= $(BUILD)
+floorplan_netlist = $(if $(filter grd_top,$(1)),$(call pnr_netlist,$(1)),$(abspath $(FLOORPLAN_BUILD))/$(1)/synth/netlist.v)
+floorplan_netlists = $(if $(filter grd_top,$(1)),$(call pnr_netlist,$(1)),$(foreach level,grd_kernel grd_slice,$(call floorplan_netlist,$(level))))
 floorplan_lefs = $(if $(filter grd_top,$(1)),$(call macro_lefs,$(1)),$(foreach level,grd_kernel grd_slice,$(call macro_lefs,$(level))))
 # The level's constraints, as synthesis reads them.
 SDC_DIR ?= $(ROOT_DIR)/constraints
@@ -58,23 +65,23 @@ pnr_env = LEVEL=$(1) PNR_DIR=$(BUILD)/$(1)/pnr FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR
   PNR_MACRO_LEFS='$(call macro_lefs,$(1))' PNR_MACRO_LIBS='$(call macro_libs,$(1))' \
   PNR_NETLIST=$(call pnr_netlist,$(1)) PNR_SDC='$(call pnr_sdc,$(1))' PNR_TOP_LAYER=$(TOP_LAYER_$(1)) \
   PNR_SCAN_CHAINS='$(SCAN_CHAINS_$(1))' PNR_SCAN_EXCLUDE='$(SCAN_EXCLUDE)' \
-  PNR_SPARE_CLUSTERS='$(SPARE_CLUSTERS_$(1))' PNR_DENSITY=$(DENSITY_$(1)) PNR_LANDING_CLEARANCE=$(or $(LANDING_CLEARANCE_$(1)),0) PNR_VIEWS=$(BUILD)/$(1)/views
+  PNR_SPARE_CLUSTERS='$(SPARE_CLUSTERS_$(1))' PNR_DENSITY=$(DENSITY_$(1)) PNR_LANDING_CLEARANCE=$(or $(LANDING_CLEARANCE_$(1)),0) PNR_LANDING_RAILS=$(or $(LANDING_RAILS_$(1)),every) PNR_VIEWS=$(BUILD)/$(1)/views
 
 run_stage = cd $(BUILD)/$(1)/pnr && $(pnr_env) PNR_STAGE=$(2) $(PNR) -exit $(FLOW_DIR)/run_stage.tcl > $(3).log 2>&1 \
   || { tail -30 $(3).log; echo "stage $(3) of $(1) failed, see $(BUILD)/$(1)/pnr/$(3).log"; exit 1; }
 
 define layout_level
 $(1)_dir := $(BUILD)/$(1)/pnr
-$(1)_settings := $(PNR_VT) $(PNR_SEED) $(TOP_LAYER_$(1)) $(SCAN_CHAINS_$(1)) $(SCAN_EXCLUDE) $(SPARE_CLUSTERS_$(1)) $(DENSITY_$(1)) $(LANDING_CLEARANCE_$(1))
+$(1)_settings := $(PNR_VT) $(PNR_SEED) $(TOP_LAYER_$(1)) $(SCAN_CHAINS_$(1)) $(SCAN_EXCLUDE) $(SPARE_CLUSTERS_$(1)) $(DENSITY_$(1)) $(LANDING_CLEARANCE_$(1)) $(LANDING_RAILS_$(1))
 $(1)_common := $(FLOW_DIR)/run_stage.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/sdc_strict.tcl $(FLOW_DIR)/checks.tcl \
   $(call pnr_sdc,$(1)) $(call macro_lefs,$(1)) $(call macro_libs,$(1))
 
 $$($(1)_dir)/floorplan_generated.tcl: $$($(1)_dir)/0_floorplan.inputs
-	cd $$($(1)_dir) && $(PYTHON) $(FLOW_DIR)/floorplan.py --level $(1) --netlist $(call pnr_netlist,$(1)) \
+	cd $$($(1)_dir) && $(PYTHON) $(FLOW_DIR)/floorplan.py --level $(1) --netlist $(call floorplan_netlist,$(1)) \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(call floorplan_lefs,$(1)) \
 	  $(if $(filter grd_top,$(1)),--partition $(BUILD)/grd_kernel/pnr/floorplan.json $(BUILD)/grd_slice/pnr/floorplan.json,\
-	    --row $(foreach level,grd_kernel grd_slice,$(level)=$(call pnr_netlist,$(level)))) \
+	    --row $(foreach level,grd_kernel grd_slice,$(level)=$(call floorplan_netlist,$(level)))) \
 	  --tcl floorplan_generated.tcl --json floorplan.json
 
 $$($(1)_dir)/0_floorplan.inputs: $(call floorplan_netlists,$(1)) FORCE
