@@ -107,6 +107,39 @@ check-reset-assert:
 	@$(PYTHON) $(CHECKS_DIR)/reset_assert.py --top grd_top --work $(CHECKS_BUILD)/reset_assert \
 	  $(call RTL_FILES,grd_top) $(wildcard $(SRAM_MODELS)/*.sv) $(wildcard $(CHECKS_ROOT)/tb/cells/*.sv)
 
+# C0 TOP IN THE A0 SLOT
+# The C0 top's abstract keeps A0's outline and every pin on the same edge at the same position.
+# Both abstracts come from the hand-off, and neither target below builds them.
+PIN_REFERENCE_LEF ?= $(abspath $(BUILD))/handoff/a0/grd_top.lef
+PIN_CANDIDATE_LEF ?= $(abspath $(BUILD))/handoff/c0/grd_top.lef
+PIN_SELFTEST_PIN ?= clk
+PIN_SELFTEST_DIR := $(CHECKS_BUILD)/pins_selftest
+require_handoff = for file in $(1); do test -f $$file || { echo "$$file is missing: the hand-off has not written it"; exit 1; }; done
+
+check-c0-pins:
+	@$(call require_handoff,$(PIN_REFERENCE_LEF) $(PIN_CANDIDATE_LEF))
+	@$(PYTHON) $(CHECKS_DIR)/lef_pins.py --reference $(PIN_REFERENCE_LEF) --candidate $(PIN_CANDIDATE_LEF) --macro grd_top
+
+# The reference must pass against itself and fail against a copy of the candidate with one signal pin
+# moved along its edge.
+check-c0-pins-selftest:
+	@$(call require_handoff,$(PIN_REFERENCE_LEF) $(PIN_CANDIDATE_LEF))
+	@rm -rf $(PIN_SELFTEST_DIR) && mkdir -p $(PIN_SELFTEST_DIR)
+	@$(PYTHON) $(CHECKS_DIR)/lef_pins.py --reference $(PIN_CANDIDATE_LEF) --macro grd_top \
+	  --write-moved '$(PIN_SELFTEST_PIN)' $(PIN_SELFTEST_DIR)/grd_top.lef > $(PIN_SELFTEST_DIR)/move.log \
+	  || { cat $(PIN_SELFTEST_DIR)/move.log; echo "pin check self-test FAILED: no moved copy"; exit 1; }
+	@$(PYTHON) $(CHECKS_DIR)/lef_pins.py --reference $(PIN_REFERENCE_LEF) --candidate $(PIN_REFERENCE_LEF) \
+	  --macro grd_top > $(PIN_SELFTEST_DIR)/same.log 2>&1; status=$$?; cat $(PIN_SELFTEST_DIR)/same.log; \
+	  [ $$status -eq 0 ] || { echo "pin check self-test FAILED: the reference does not pass against itself"; exit 1; }
+	@$(PYTHON) $(CHECKS_DIR)/lef_pins.py --reference $(PIN_REFERENCE_LEF) --candidate $(PIN_SELFTEST_DIR)/grd_top.lef \
+	  --macro grd_top > $(PIN_SELFTEST_DIR)/moved.log 2>&1; status=$$?; cat $(PIN_SELFTEST_DIR)/moved.log; \
+	  [ $$status -ne 0 ] && grep -q "^pin check FAILED: 1 difference " $(PIN_SELFTEST_DIR)/moved.log \
+	    && grep -Fq "pin $(PIN_SELFTEST_PIN): moved from" $(PIN_SELFTEST_DIR)/moved.log \
+	  || { echo "pin check self-test FAILED: the moved pin $(PIN_SELFTEST_PIN) was not caught"; exit 1; }
+	@echo "pin check self-test passed: $$(cat $(PIN_SELFTEST_DIR)/move.log), and the check failed on that pin alone"
+
+.PHONY: check-c0-pins check-c0-pins-selftest
+
 # ALL
 CHECK_STEPS := check-reset check-reset-assert check-crossing $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-chains-$(level) check-layout-$(level))
 # CI places the slice alone.
