@@ -22,14 +22,17 @@ ${SYNTH:-gatesyn} ref --top "$top" "${libs[@]}" "${boxes[@]}" --remove-port scan
 python3 "$(dirname "$0")/remove_ports.py" "$netlist" "$work/in/netlist.v" --top "$top" --port scan_out
 cp -r "$stages" "$work/in/stages"
 
-# Findings of unknown values would need dont_care, which lets any value pass: stop on them instead.
-if grep -E '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.findings"; then
+# Findings of undriven nets and case pragmas would need dont_care, which lets any value pass: stop
+# on them instead. An x that the RTL itself writes (the unlisted arm of a one-hot case) is kept free
+# under golden_x: free, so the netlist must agree whatever value it takes.
+if grep -E '^(undriven|full_case|parallel_case)\b' "$work/in/ref.findings"; then
   echo "reference of $top has unknown values; read $work/in/ref.findings"
   exit 1
 fi
 
 # JOB
 liberty=$(printf "'%s', " $EQUIV_LIBS)
+clocks=$(printf "'%s', " ${EQUIV_CLOCKS:-clk})
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -40,7 +43,8 @@ liberty_files: [${liberty%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: [${clocks%, }]
+crossings: ${EQUIV_CROSSINGS:-refused}
 constants: {scan_en: 0}
 hints: ['in/stages']
 report_json: 'report.json'
