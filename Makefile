@@ -107,7 +107,9 @@ eq-grd_slice: $(slice_equiv).proved
 define routed_equiv
 $(1)_routed_equiv := $(BUILD)/$(1)/equiv_routed
 $(1)_routed_equiv_env := EQUIV_LIBS='$(KIT_LIBS) $(call sram_libs,$(1))' EQUIV_FILES='$(call design_files,$(1))' \
-  EQUIV_BLACKBOXES='$(BLACKBOXES_$(1))' EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) SYNTH=$(SYNTH) EQUIV=$(EQUIV)
+  EQUIV_BLACKBOXES='$(BLACKBOXES_$(1))' EQUIV_CLOCKS='$(or $(EQUIV_CLOCKS_$(1)),clk)' \
+  EQUIV_CROSSINGS=$(or $(EQUIV_CROSSINGS_$(1)),refused) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+  SYNTH=$(SYNTH) EQUIV=$(EQUIV)
 
 $$($(1)_routed_equiv).sha: FORCE
 	@$$(call require_file,$(BUILD)/$(1)/pnr/9_final.v $$($(1)_synth)/inputs.sha)
@@ -123,6 +125,11 @@ $$($(1)_routed_equiv).proved: $$($(1)_routed_equiv).sha
 eq-routed-$(1): $$($(1)_routed_equiv).proved
 .PHONY: eq-routed-$(1)
 endef
+
+# The top's register port runs on reg_clk, and its crossing into the core is judged best effort
+# here; the crossing check of sign-off judges it in full.
+EQUIV_CLOCKS_grd_top := clk reg_clk
+EQUIV_CROSSINGS_grd_top := best_effort
 
 # The equivalence reads what the layout has left and never rebuilds it.
 require_file = for file in $(1); do test -f $$file || { echo "equivalence: $$file is missing"; exit 1; }; done

@@ -33,7 +33,8 @@ $(C0_RTL)/.patched: $(C0_BUILD)/rtl.sha
 c0-rtl: $(C0_RTL)/.patched
 
 # Any target of the flow, for C0: make c0-gds-grd_top, make c0-place-grd_slice, ...
-C0_SETTINGS := LANDING_RAILS_grd_top=alternate
+# The top takes A0's pins, and its landing stacks put their vias on the routing tracks.
+C0_SETTINGS := LANDING_VIAS_grd_top=ongrid PINS_FROM_grd_top=$(abspath $(BUILD))/grd_top/pnr/1_floorplan.def
 C0_MAKE = $(MAKE) --no-print-directory BUILD=$(C0_BUILD) STEPPING=c0 FLOORPLAN_BUILD=$(abspath $(BUILD)) \
   SIGNOFF_BUILD=$(abspath $(BUILD)) $(C0_SETTINGS)
 

@@ -59,6 +59,50 @@ proc pin_names {patterns} {
 source $results/floorplan_generated.tcl
 check_macros
 
+# PINS OF THE SLOT
+# A stepping that drops into another one's slot takes every pin shape of that layout's
+# floorplan one for one, in place of the pins placed above.
+if {$::env(PNR_PINS_FROM) ne ""} {
+  set block [ord::get_db_block]
+  set channel [open $::env(PNR_PINS_FROM)]
+  set def [read $channel]
+  close $channel
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $def -> def_units] ||
+      ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $def -> pins]} {
+    fail "$::env(PNR_PINS_FROM) has no units or no PINS section"
+  }
+  set scale [expr {[$block getDbUnitsPerMicron] / double($def_units)}]
+  set placed 0
+  foreach {entry name} [regexp -all -inline {\n\s*- (\S+) \+ NET [^;]*;} $pins] {
+    if {[string match {*USE POWER*} $entry] || [string match {*USE GROUND*} $entry]} continue
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
+        $entry -> layer x0 y0 x1 y1 x y]} {
+      fail "pin $name of $::env(PNR_PINS_FROM): not one shape placed N"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      fail "pin $name of $::env(PNR_PINS_FROM) is not a port of $level"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+      [expr {round(($x + $x0) * $scale)}] [expr {round(($y + $y0) * $scale)}] \
+      [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}]
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  set ports [llength [lmap bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set bterm
+  }]]
+  if {$placed != $ports} {
+    fail "$placed pins taken from $::env(PNR_PINS_FROM) for $ports signal ports"
+  }
+  puts "pins: $placed taken from $::env(PNR_PINS_FROM)"
+}
+
 # ROWS AND TAPS
 # Row pieces shorter than the tap distance are dropped, because the kit's tap
 # rule can leave them without a tap. This also keeps the pin channels free of cells.

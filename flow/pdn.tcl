@@ -35,56 +35,5 @@ if {$level eq "grd_top"} {
 }
 
 pdngen
-
-# LANDING ON ALTERNATE RAILS
-# The inner landing straps of each band (VSS at 4.652 and 11.652 um, VDD at 7.196
-# and 14.196 um) keep their via stacks on every other rail of their net, the two
-# straps of a net in turn, so that each rail still lands once in every band while
-# half the stacks free their tracks in the spine. The straps beside the bands land
-# on every rail, since the rails under a band are fed from there.
-if {$level eq "grd_top" && $::env(PNR_LANDING_RAILS) eq "alternate"} {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set spine_north [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    [$inst getBBox] yMin
-  }]]
-  set turns {4.652 0 11.652 1 7.196 0 14.196 1}
-  set removed 0
-  set kept 0
-  foreach net {VDD VSS} {
-    foreach swire [[$block findNet $net] getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box yMax] > $spine_north} continue
-        if {[$box isVia]} {
-          set via [$box getBlockVia]
-          if {$via eq "NULL"} {
-            set via [$box getTechVia]
-          }
-          if {[[$via getBottomLayer] getName] eq "M1"} continue
-        } elseif {[[$box getTechLayer] getName] ni {M3 M4 M5 M6}} {
-          continue
-        }
-        set offset [expr {fmod([$box xCenter] / double($units), 24.0)}]
-        set turn -1
-        foreach {centre parity} $turns {
-          if {abs($offset - $centre) < 0.05} {
-            set turn $parity
-          }
-        }
-        if {$turn < 0} continue
-        set rail [expr {int(floor(([$box yCenter] - [$core yMin]) / (0.54 * $units)))}]
-        if {($rail + $turn) % 2} {
-          odb::dbSBox_destroy $box
-          incr removed
-        } else {
-          incr kept
-        }
-      }
-    }
-  }
-  puts "landing rails: $removed vias and pads of the inner straps taken off alternate rails in the spine, $kept kept"
-}
 check_supplies floorplan
 save_stage 2_pdn

@@ -68,7 +68,11 @@ foreach {net centre} $straps {
 }
 add_pdn_connect -grid top -layers {M1 M2}
 # V6 cuts are spread to the deck's spacing, which pdngen's default arrays break.
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
+if {$::env(PNR_LANDING_VIAS) eq "ongrid"} {
+  add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08} -ongrid {M3 M4 M5 M6}
+} else {
+  add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
+}
 define_pdn_grid -name middle -voltage_domains CORE
 foreach {net centre} $straps {
   if {$centre ni $landings} {

@@ -17,8 +17,8 @@ gds = "$build/c0/grd_top/pnr/9_final.gds"
 # as the floorplan's feed point script gives them. Each partition draws the power
 # that its own whole sign-off run reports for the workload.
 [power]
-macro_mw.grd_slice = 44.3
-macro_mw.grd_kernel = 25.6
+macro_mw.grd_slice = 46.8
+macro_mw.grd_kernel = 27.0
 sources.VDD = [
   ["M7", 0.900, 6.000], ["M7", 7.196, 6.000], ["M7", 14.196, 6.000], ["M7", 24.900, 6.000], ["M7", 31.196, 6.000], ["M7", 38.196, 6.000], ["M7", 48.900, 6.000], ["M7", 55.196, 6.000],
   ["M7", 62.196, 6.000], ["M7", 72.900, 6.000], ["M7", 79.196, 6.000], ["M7", 86.196, 6.000], ["M7", 96.900, 6.000], ["M7", 103.196, 6.000], ["M7", 110.196, 6.000], ["M7", 120.900, 6.000],
