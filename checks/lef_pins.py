@@ -307,6 +307,28 @@ def natural(name):
 
 
 # COMPARISON
+# A chip grid lands on a supply strap across its width, so a strap keeps its layer and its
+# cross-section, and may run further along its length than the reference's.
+def unmatched_straps(ref_shapes, cand_shapes):
+    def section(shape):
+        layer, x0, y0, x1, y1 = shape
+        return (layer, "x", x0, x1, y0, y1) if y1 - y0 >= x1 - x0 else (layer, "y", y0, y1, x0, x1)
+    cand_list = list(cand_shapes)
+    candidates = [section(shape) for shape in cand_list]
+    used = set()
+    only_ref = set()
+    for shape in ref_shapes:
+        layer, axis, low, high, start, end = section(shape)
+        match = next((i for i, c in enumerate(candidates) if i not in used and c[:4] == (layer, axis, low, high)
+                      and c[4] <= start and c[5] >= end), None)
+        if match is None:
+            only_ref.add(shape)
+        else:
+            used.add(match)
+    only_cand = {cand_list[i] for i in range(len(cand_list)) if i not in used}
+    return only_ref, only_cand
+
+
 def compare_outline(reference, candidate):
     differences = []
     ref_size = f"{microns(reference.width, reference.scale)} x {microns(reference.height, reference.scale)} um"
@@ -331,19 +353,20 @@ def compare_pin(name, ref_pin, cand_pin, reference, candidate):
         differences.append(f"{label} {name}: direction {ref_pin.direction} in reference, {cand_pin.direction} in candidate")
     if ref_pin.use != cand_pin.use:
         differences.append(f"{label} {name}: use {ref_pin.use} in reference, {cand_pin.use} in candidate")
-    if ref_pin.shapes != cand_pin.shapes:
-        only_ref = ref_pin.shapes - cand_pin.shapes
-        only_cand = cand_pin.shapes - ref_pin.shapes
-        if ref_pin.power:
+    if ref_pin.power:
+        only_ref, only_cand = unmatched_straps(ref_pin.shapes, cand_pin.shapes)
+        if only_ref or only_cand:
             differences.append(
                 f"{label} {name}: {len(only_ref)} of {len(ref_pin.shapes)} shapes only in reference "
                 f"({shape_list(only_ref, reference)}), {len(only_cand)} of {len(cand_pin.shapes)} only in candidate "
                 f"({shape_list(only_cand, candidate)})")
-        else:
-            old, new = pin_places(ref_pin, reference), pin_places(cand_pin, candidate)
-            change = f"moved from {old} to {new}" if old != new else f"shapes differ at {old}"
-            differences.append(f"{label} {name}: {change} (reference {shape_list(only_ref, reference)}, "
-                               f"candidate {shape_list(only_cand, candidate)})")
+    elif ref_pin.shapes != cand_pin.shapes:
+        only_ref = ref_pin.shapes - cand_pin.shapes
+        only_cand = cand_pin.shapes - ref_pin.shapes
+        old, new = pin_places(ref_pin, reference), pin_places(cand_pin, candidate)
+        change = f"moved from {old} to {new}" if old != new else f"shapes differ at {old}"
+        differences.append(f"{label} {name}: {change} (reference {shape_list(only_ref, reference)}, "
+                           f"candidate {shape_list(only_cand, candidate)})")
     return differences
 
 
@@ -374,7 +397,7 @@ def check(reference, candidate):
     print(f"pin check passed: outline {microns(reference.width, reference.scale)} x "
           f"{microns(reference.height, reference.scale)} um, {len(reference.signal_pins())} pins on the same edges "
           f"at the same positions ({', '.join(f'{edge} {count}' for edge, count in sorted(edges.items()))}), "
-          f"power pins {' '.join(sorted(power_pins, key=natural)) or 'none'} with the same {power_shapes} shapes")
+          f"power pins {' '.join(sorted(power_pins, key=natural)) or 'none'} with {power_shapes} straps of the same sections")
     return 0
 
 

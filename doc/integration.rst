@@ -87,7 +87,7 @@ Clocks and resets
      - Functional mode
      - Requirement
    * - ``clk``
-     - 1.06 GHz (943 ps)
+     - 1.06 GHz (943 ps), C0 1.12 GHz (892 ps)
      - 100 MHz in shift mode. Setup uncertainty 28 ps, hold 8 ps.
    * - ``reg_clk``
      - 200 MHz, asynchronous to ``clk``
@@ -161,21 +161,72 @@ previous tile's last results are still on their way out.
 - The halo flag, the other B1 change, is a sticky ``STATUS`` bit and does
   not affect the chip.
 
+Stepping C0
+-----------
+
+Stepping C0 carries B1's function and is laid out anew on every layer, so
+that ``clk`` can run at 1.12 GHz (892 ps) instead of 1.06 GHz. In timing,
+only the period of ``clk`` changes. The uncertainties, the port budgets of
+Ports and budgets, ``reg_clk``, the resets and shift mode are those of A0,
+and so are the outline and the sizes of the kernel and the slices.
+
+Each partition's views come with the median clock latency from its clock pin
+to its registers, at SS on its extracted parasitics. The top's clock tree adds
+it to the arrival at the partition's pin and puts delay buffers in front of
+the pin until the partition's registers line up with the top's own. C0's
+partitions have trees of their own, so C0's top is balanced with these
+latencies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Latency from the clock pin (median)
+     - A0
+     - C0
+   * - ``grd_kernel``
+     - 133.4 ps
+     - 129.2 ps
+   * - ``grd_slice``
+     - 111.9 ps
+     - 119.1 ps
+
+In C0 the top's tree puts 14.8 ps (one buffer) in front of the kernel's
+clock pin and 29.3 to 43.7 ps (two or three buffers) in front of the slices'.
+As in A0, the top's netlist, SPEF and Liberty hold these delays, and the chip
+balances ``clk`` as one pin.
+
+C0 drops into A0's place in the chip. Its top takes every signal pin shape of
+A0's floorplan one for one, so the outline and each of the 417 signal pins
+(edge, position and layer) are A0's. The M7 supply straps keep A0's
+positions and widths, and each runs 12 nm further south, where its lowest
+via stack now sits on the routing tracks. ``make check-c0-pins`` compares
+the hand-off LEF of C0's top with A0's: every signal pin shape must be equal,
+and every supply strap must keep its layer and cross-section and cover A0's
+length. ``make check-c0-pins-selftest`` expects A0's LEF to pass against
+itself, and a copy of C0's LEF with one pin moved along its edge to fail on
+that pin alone.
+
 Hand-off views
 --------------
 
-Every view is delivered for both steppings, A0 and B1, by ``make handoff``
-(or ``make handoff-a0`` and ``make handoff-b1``) into
-``build/handoff/<stepping>/``. The set reads the routed layouts and the
-partitions' views as they lie and rebuilds none of them. It fails if any of
-its 36 views is missing or empty, and writes ``SHA256SUMS`` over them last.
+Every view is delivered for each stepping, A0, B1 and C0, by ``make
+handoff`` (or ``make handoff-a0``, ``make handoff-b1`` and ``make
+handoff-c0``) into ``build/handoff/<stepping>/``. The set reads the routed
+layouts and the partitions' views as they lie and rebuilds none of them. It
+fails if any of its 36 views is missing or empty, and writes ``SHA256SUMS``
+over them last.
 B1 fails with "B1 kernel not built" until the B1 kernel's database and views
-exist.
+exist, and C0 fails with "C0 not built" until every level's database, GDS
+and partition views exist in ``build/c0/``. A GDS that was not merged from
+the DEF beside it stops the set as well.
 
 B1 changes the kernel alone. The B1 top is A0's top layout with the B1
 kernel's GDS merged in, so its DEF, netlist, LEF, SPEF and SDC are those of
 A0. Only its Liberty differs, because it is timed through the B1 kernel's
-views.
+views. C0's views all come from C0's own layouts and partition views. Its
+Liberty and its functional SDC are timed at C0's period, and its shift SDC
+holds the same shift-mode constraints as A0's.
 
 .. list-table::
    :header-rows: 1
@@ -259,9 +310,11 @@ The map has one row for each spare cell, the tie cells included.
        net reaches a cell outside its own set
 
 Every spare of A0 must keep its type and place in B1, or the map is not
-written. In the current databases the slice has 320 spare cells in 32 sets,
-the kernel 370 in 37 and the top 190 in 19. B1 uses 33 of the kernel's (13
-NAND2, 8 NOR2, 10 INV, one AO22 and one flop) and none of the others.
+written. C0 places spares of its own, so its map is taken against its own
+DEF and shows every spare unused. In the current databases the slice has 320
+spare cells in 32 sets, the kernel 370 in 37 and the top 190 in 19, in every
+stepping. B1 uses 33 of the kernel's (13 NAND2, 8 NOR2, 10 INV, one AO22 and
+one flop) and none of the others.
 
 Base layer XOR
 ~~~~~~~~~~~~~~
@@ -304,6 +357,9 @@ What integration must do
   bands open and obstructs the rest of M7.
 - Take B1 only once the fill neighbor has approved the early buffer release
   (see B1 tile overlap and the fill neighbor). Until then A0's views stand.
+- Take C0 only on the same approval, because it carries B1's function, and
+  only with ``make check-c0-pins`` passing on the delivered LEF (see
+  Stepping C0).
 - Leave the partitions' clock pins alone. Each has delay buffers in front of
   it in the top's netlist, set by the top's clock tree so that partition and
   top registers line up within the 30 ps crossing skew. Flat timing must read

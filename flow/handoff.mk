@@ -1,10 +1,10 @@
 # HAND-OFF VIEWS
-# Every view of both steppings goes to build/handoff/<stepping>. Layouts and the partitions'
+# Every view of every stepping goes to build/handoff/<stepping>. Layouts and the partitions'
 # views are read as they lie and never remade from here, so that a hand-off can't start a
-# rebuild of A0: build the layouts and the B1 kernel first.
+# rebuild: build the layouts, the B1 kernel and C0 first.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/logs
-HANDOFF_STEPPINGS := a0 b1
+HANDOFF_STEPPINGS := a0 b1 c0
 HANDOFF_LEVELS := grd_slice grd_kernel grd_top
 HANDOFF_PARTITIONS := grd_kernel grd_slice
 HANDOFF_CORNERS := ss tt ff
@@ -13,20 +13,28 @@ XOR_THREADS ?= 4
 
 # SOURCES BY STEPPING
 # B1 changes the kernel alone. Its top is A0's layout, timed with the B1 kernel's views and
-# merged with the B1 kernel's GDS.
+# merged with the B1 kernel's GDS. C0 is laid out anew at every level in a build folder of
+# its own, and is timed by its own functional constraints.
 B1_TOP := $(B1_DIR)/grd_top/pnr
+C0_DIR := $(BUILD)/c0
 is_b1_kernel = $(and $(filter b1,$(1)),$(filter grd_kernel,$(2)))
-handoff_layout = $(if $(call is_b1_kernel,$(1),$(2)),$(B1_DIR)/grd_kernel/pnr,$(BUILD)/$(2)/pnr)
-handoff_views = $(if $(call is_b1_kernel,$(1),$(2)),$(B1_DIR)/grd_kernel/views,$(BUILD)/$(2)/views)
-handoff_gds = $(if $(and $(filter b1,$(1)),$(filter-out grd_slice,$(2))),$(B1_DIR)/$(2)/pnr/9_final.gds,$(BUILD)/$(2)/pnr/9_final.gds)
+stepping_build = $(if $(filter c0,$(1)),$(C0_DIR),$(BUILD))
+handoff_layout = $(if $(call is_b1_kernel,$(1),$(2)),$(B1_DIR)/grd_kernel/pnr,$(call stepping_build,$(1))/$(2)/pnr)
+handoff_views = $(if $(call is_b1_kernel,$(1),$(2)),$(B1_DIR)/grd_kernel/views,$(call stepping_build,$(1))/$(2)/views)
+handoff_gds = $(if $(and $(filter b1,$(1)),$(filter-out grd_slice,$(2))),$(B1_DIR)/$(2)/pnr/9_final.gds,$(call stepping_build,$(1))/$(2)/pnr/9_final.gds)
+# A metal-only stepping maps its spares against A0's layout. C0 places spares of its own, so
+# its map is taken against its own DEF and floorplan and shows none used.
+handoff_reference = $(call stepping_build,$(1))/$(2)/pnr
 partition_views = $(foreach p,$(HANDOFF_PARTITIONS),$(call handoff_views,$(1),$(p))/$(p).lef \
   $(foreach c,$(HANDOFF_CORNERS),$(call handoff_views,$(1),$(p))/$(p)_$(c).lib))
 upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
-mode_sdc = $(ROOT_DIR)/constraints/$(1)$(if $(filter shift,$(2)),.shift).sdc $(ROOT_DIR)/constraints/$(2).sdc
+mode_sdc = $(ROOT_DIR)/constraints/$(1)$(if $(filter shift,$(2)),.shift,$(if $(filter c0,$(3)),_c0)).sdc \
+  $(ROOT_DIR)/constraints/$(2).sdc
 
 # A missing source is a failure that names what to build.
 handoff_require = for file in $(1); do test -s $$file && continue; \
   case $$file in $(B1_DIR)/grd_kernel/*) echo "B1 kernel not built: $$file is missing";; \
+  $(C0_DIR)/*) echo "C0 not built: $$file is missing";; \
   *) echo "hand-off: $$file is missing";; esac; exit 1; done
 
 # A GDS must have been merged from the DEF that the hand-off reads: the merge records the digest
@@ -45,7 +53,7 @@ handoff_env = $(call pnr_env,$(2)) PNR_DIR=$(call handoff_layout,$(1),$(2)) HAND
 
 # $(1) stepping, $(2) level, $(3) corner, $(4) view, $(5) mode, $(6) log name
 handoff_session = cd $(HANDOFF_WORK)/$(1) && $(call handoff_env,$(1),$(2)) PNR_CORNERS=$(3) HANDOFF_VIEW=$(4) \
-  HANDOFF_MODE=$(5) PNR_SDC='$(call mode_sdc,$(2),$(5))' PNR_STAGE=handoff_views $(PNR) -exit $(FLOW_DIR)/run_stage.tcl \
+  HANDOFF_MODE=$(5) PNR_SDC='$(call mode_sdc,$(2),$(5),$(1))' PNR_STAGE=handoff_views $(PNR) -exit $(FLOW_DIR)/run_stage.tcl \
   > $(6).log 2>&1 || { tail -20 $(6).log; echo "hand-off $(4) of $(2) $(1) failed, see $(HANDOFF_WORK)/$(1)/$(6).log"; exit 1; }
 
 # B1 TOP GDS
@@ -78,12 +86,12 @@ gds-b1-top: $(B1_TOP)/9_final.gds
 define handoff_level
 $(1)_$(2)_stamp := $(HANDOFF_WORK)/$(1)/$(2).inputs
 $(1)_$(2)_sources := $(addprefix $(call handoff_layout,$(1),$(2))/9_final.,odb def v) $(call handoff_gds,$(1),$(2)) \
-  $(BUILD)/$(2)/pnr/9_final.def $(BUILD)/$(2)/pnr/floorplan.json \
+  $(call handoff_reference,$(1),$(2))/9_final.def $(call handoff_reference,$(1),$(2))/floorplan.json \
   $(if $(filter grd_top,$(2)),$(call partition_views,$(1)),$(call handoff_views,$(1),$(2))/$(2).lef \
     $(foreach c,$(HANDOFF_CORNERS),$(call handoff_views,$(1),$(2))/$(2)_$(c).lib))
 $(1)_$(2)_scripts := $(FLOW_DIR)/handoff_views.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/common_top.tcl \
   $(FLOW_DIR)/sdc_strict.tcl $(FLOW_DIR)/spare_map.py $(FLOW_DIR)/handoff_lef_bands.py $(PNR_TOP_SETTINGS) \
-  $(foreach m,$(HANDOFF_MODES),$(call mode_sdc,$(2),$(m)))
+  $(foreach m,$(HANDOFF_MODES),$(call mode_sdc,$(2),$(m),$(1)))
 
 $$($(1)_$(2)_stamp): $(if $(and $(filter b1,$(1)),$(filter grd_top,$(2))),$(B1_TOP)/9_final.gds) FORCE \
   $(if $(filter b1,$(1)),| b1-kernel-built)
@@ -100,7 +108,7 @@ $(HANDOFF)/$(1)/$(2).v: $$($(1)_$(2)_stamp)
 
 $(HANDOFF)/$(1)/$(2)_spares.csv: $$($(1)_$(2)_stamp)
 	$(PYTHON) $(FLOW_DIR)/spare_map.py --def $(call handoff_layout,$(1),$(2))/9_final.def \
-	  --a0-def $(BUILD)/$(2)/pnr/9_final.def --floorplan $(BUILD)/$(2)/pnr/floorplan.json --out $$@
+	  --a0-def $(call handoff_reference,$(1),$(2))/9_final.def --floorplan $(call handoff_reference,$(1),$(2))/floorplan.json --out $$@
 
 $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(c).spef) &: $$($(1)_$(2)_stamp)
 	$$(call handoff_session,$(1),$(2),SS,parasitics,func,$(2)_parasitics)
@@ -134,7 +142,7 @@ $(HANDOFF)/$(1)/grd_top_$(c).lib: $(HANDOFF)/$(1)/grd_top_$(c).spef
 )
 
 $(HANDOFF)/$(1)/grd_top.lef: $(HANDOFF_WORK)/$(1)/grd_top.abstract.lef
-	$(PYTHON) $(FLOW_DIR)/handoff_lef_bands.py $$< --floorplan $(BUILD)/grd_top/pnr/floorplan.json --out $$@
+	$(PYTHON) $(FLOW_DIR)/handoff_lef_bands.py $$< --floorplan $(call handoff_reference,$(1),grd_top)/floorplan.json --out $$@
 endef
 
 $(foreach s,$(HANDOFF_STEPPINGS),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(s),$(level)))))
