@@ -21,6 +21,12 @@ ${SYNTH:-gatesyn} ref --top "$top" "${libs[@]}" "${boxes[@]}" --remove-port scan
   || { tail -20 "$work/ref.log"; echo "reference of $top failed"; exit 1; }
 python3 "$(dirname "$0")/remove_ports.py" "$netlist" "$work/in/netlist.v" --top "$top" --port scan_out
 cp -r "$stages" "$work/in/stages"
+# Synthesis writes its stages without the black boxes' modules, which the checker then can't read.
+if [ -n "${EQUIV_BLACKBOXES:-}" ]; then
+  for stage in "$work"/in/stages/*.v; do
+    cat "$work/in/ref.v.boxes" >> "$stage"
+  done
+fi
 
 # Findings of undriven nets and case pragmas would need dont_care, which lets any value pass: stop
 # on them instead. An x that the RTL itself writes (the unlisted arm of a one-hot case) is kept free
@@ -45,6 +51,7 @@ golden_x: free
 coarse_cells: true
 clock: [${clocks%, }]
 crossings: ${EQUIV_CROSSINGS:-refused}
+control_rule: ${EQUIV_CONTROL_RULE:-on}
 constants: {scan_en: 0}
 hints: ['in/stages']
 report_json: 'report.json'
