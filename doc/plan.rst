@@ -700,10 +700,48 @@ How B1 is built
 - Only the kernel changes. The halo flag takes one spare flop, which keeps
   its place on its scan chain, and the tile overlap takes gates alone.
 - The B1 top is A0's top layout, merged with the B1 kernel's GDS and timed
-  through the B1 kernel's views. Its sign-off configuration freezes the top's
-  netlist and every layer of its own drawing against A0.
+  through the B1 kernel's views. Its sign-off configuration freezes nothing,
+  because its layout is A0's own, and an own check finds its DEF and netlist
+  identical to A0's.
 - The spares that a change takes are counted by the registers that they
   feed, so the two changes are counted apart.
+
+Stepping C0
+-----------
+
+C0 is the 1.12 GHz grade (892 ps). It carries B1's function, with B1's RTL
+and no change of its own, and is laid out anew at every level with A0's
+floorplan. The partitions are sized from A0's netlists, so the outlines are
+A0's, and the top takes every pin of A0's top floorplan one for one. Only the
+period changes in the constraints. The uncertainties, the derates and every
+port budget stay in ns as they are, ``reg_clk`` stays at 200 MHz and shift
+at 100 MHz.
+
+The 51 ps taken from the period come out of the crossing's spare time, which
+is split evenly between the two partitions:
+
+=====================================  ======  ======
+Part                                   A0 ps   C0 ps
+=====================================  ======  ======
+period                                 943     892
+fixed parts of a crossing (Crossings)  518     518
+spare time, each side                  212.5   187
+partition input budget                 622     597
+partition output budget                602     577
+=====================================  ======  ======
+
+The sample and issue ports of the kernel (440 and 485 ps) and the slice's
+fill lane (580 ps) carry the top's port budgets and do not follow the period.
+Inside a level, every register to register path has 892 ps less the 28 ps
+uncertainty and 5% OCV. A0's margins at 943 ps (+30 ps in the kernel's x taps,
++44 ps in the slices' column adders, +24 ps flat) were each under the 51 ps
+that C0 takes, so C0 is synthesized at its own period rather than at A0's.
+The first C0 layout met every level in the router's timing before detailed
+routing, and its decisions are recorded in the run records (c0-first-layout,
+c0-top-landing).
+
+Hold stays at A0's margins or above, since the hold repair's targets and the
+minimum input delays are A0's.
 
 Main sizes and margins
 ----------------------
