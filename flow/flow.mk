@@ -91,7 +91,7 @@ $$($(1)_dir)/0_floorplan.inputs: $(call floorplan_netlists,$(1)) FORCE
 	@$$(call digest,$$@,$(FLOW_DIR)/floorplan.py $(call floorplan_netlists,$(1)) $(call floorplan_lefs,$(1)) \
 	  $(if $(filter grd_top,$(1)),$(BUILD)/grd_kernel/pnr/floorplan.json $(BUILD)/grd_slice/pnr/floorplan.json),$(1))
 
-$$($(1)_dir)/1_floorplan.inputs: $$($(1)_dir)/floorplan_generated.tcl FORCE
+$$($(1)_dir)/1_floorplan.inputs: $$($(1)_dir)/floorplan_generated.tcl $(call pnr_netlist,$(1)) FORCE
 	@$$(call digest,$$@,$$($(1)_common) $(FLOW_DIR)/floorplan.tcl $$< $(call pnr_netlist,$(1)) $(PINS_FROM_$(1)),$$($(1)_settings))
 $$($(1)_dir)/1_floorplan.odb: $$($(1)_dir)/1_floorplan.inputs
 	$$(call run_stage,$(1),floorplan,1_floorplan)
