@@ -37,7 +37,7 @@ each row.
      - 
    * - the same with A0's pins (kept)
      - 3
-     - 0.52 / 0.43% class, see release-1.1
+     - 0.873 / 0.717%
    * - on-grid stacks, VSS inner straps on every other rail, A0's pins
      - 4
      - 
@@ -51,8 +51,14 @@ the clock buffers at the spine's north edge (``clkbuf_2_2_0_clk``, x = 303.0,
 y = 11.6 um). That variant was taken out of the flow.
 
 Putting the stacks' intermediate vias on the routing tracks makes each pad
-take one track of its layer instead of parts of two, and leaves the via
-count and the drop as they were. The remaining overflow moved off the
+take one track of its layer instead of parts of two, and keeps a stack at
+every rail. The kept variant's drop is 0.87% on VDD and 0.72% on VSS, with
+the worst points at the clock root and its first buffers in the spine's top
+row (``clkbuf_10_1__f_clk`` at x = 130.4 um, ``clkbuf_0_clk`` at 198.1 um),
+against 0.52 and 0.43% in A0. We did not measure C0 with A0's stock stacks,
+so the share of the rise that comes from the on-grid vias and the share
+that comes from C0's own clock tree and its 6% more power are not known.
+The remaining overflow moved off the
 straps: with A0's pins it lies at x = 182.4, 198.4, 213.8 and 286.1 um, in
 the spine's top rows under the slices' pins and under the M7 bands, all on
 M2 (the router's final report: M2 1 horizontal, total 2). A larger M2
