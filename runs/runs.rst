@@ -558,3 +558,58 @@ are estimates.
      - as signoff-1
      - SIGNOFF PASS on all five with the release bars
      - release-1.0
+   * - c0-1
+     - c4a1010
+     - grd_slice_c0
+     - first C0 layout at 0.892 ns: full sign-off (no row in signoff.csv yet)
+     - +41.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - die 7,795, IR 0.36/0.34%
+     - c0-first-layout
+   * - c0-1
+     - c4a1010
+     - grd_kernel_c0
+     - first C0 layout: full sign-off (no row in signoff.csv yet)
+     - +45.1
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - die 8,932, IR 0.56/0.51%
+     - c0-first-layout
+   * - c0-top-1
+     - c4a1010
+     - grd_top_c0
+     - inner landing straps on alternate rails, global route and IR only
+     - +29.5 (router, global route)
+     - 0
+     - +7.0 (router)
+     - 4
+     - n/a
+     - IR 1.04/0.54%, over 1% on VDD
+     - c0-top-landing
+   * - c0-top-2
+     - 3ae3f3a
+     - grd_top_c0
+     - on-grid landing stacks, A0's pins: full sign-off
+     - +57.9
+     - 0
+     - +6.3
+     - 3
+     - 0 router, deck pass on 102 of 507 windows
+     - die 47,515, IR 0.87/0.72%
+     - c0-top-landing
+   * - c0-top-2
+     - 3ae3f3a
+     - all (C0)
+     - make c0-flat-timing
+     - +36.0
+     - 0
+     - +6.3
+     - n/a
+     - n/a
+     - crossing skew 27.4/21.1 ps
+     - c0-first-layout

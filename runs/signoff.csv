@@ -41,6 +41,29 @@ grd_kernel_b1,setup_slack_ns,0.030236
 grd_kernel_b1,synth_cells,9311
 grd_kernel_b1,timed_endpoints,10050
 grd_kernel_b1,wire_length_um,94457.4
+grd_kernel_c0,bench_cycles,9314
+grd_kernel_c0,bench_issue_gap_2d_max,6
+grd_kernel_c0,bench_issue_gap_2d_min,6
+grd_kernel_c0,bench_issue_gap_3d_max,9
+grd_kernel_c0,bench_issue_gap_3d_min,9
+grd_kernel_c0,bench_latency_2d_max,14
+grd_kernel_c0,bench_latency_2d_min,14
+grd_kernel_c0,bench_latency_3d_max,20
+grd_kernel_c0,bench_latency_3d_min,20
+grd_kernel_c0,bench_samples_per_cycle_2d,1
+grd_kernel_c0,bench_samples_per_cycle_3d,0.25
+grd_kernel_c0,cell_area_um2,1737.19
+grd_kernel_c0,core_area_um2,8727.47
+grd_kernel_c0,die_area_um2,8932.41
+grd_kernel_c0,excepted_endpoints,0
+grd_kernel_c0,exceptions,2
+grd_kernel_c0,hold_slack_ns,0.010238
+grd_kernel_c0,period_ns,0.892
+grd_kernel_c0,power_mw,26.9725
+grd_kernel_c0,setup_slack_ns,0.045104
+grd_kernel_c0,synth_cells,9643
+grd_kernel_c0,timed_endpoints,10052
+grd_kernel_c0,wire_length_um,92327.7
 grd_slice,bench_cycles,9120
 grd_slice,bench_latency_2d_max,14
 grd_slice,bench_latency_2d_min,14
@@ -60,6 +83,29 @@ grd_slice,setup_slack_ns,0.044101
 grd_slice,synth_cells,8995
 grd_slice,timed_endpoints,5698
 grd_slice,wire_length_um,65793.4
+grd_slice_c0,bench_cycles,9314
+grd_slice_c0,bench_issue_gap_2d_max,6
+grd_slice_c0,bench_issue_gap_2d_min,6
+grd_slice_c0,bench_issue_gap_3d_max,9
+grd_slice_c0,bench_issue_gap_3d_min,9
+grd_slice_c0,bench_latency_2d_max,14
+grd_slice_c0,bench_latency_2d_min,14
+grd_slice_c0,bench_latency_3d_max,20
+grd_slice_c0,bench_latency_3d_min,20
+grd_slice_c0,bench_samples_per_cycle_2d,1
+grd_slice_c0,bench_samples_per_cycle_3d,0.25
+grd_slice_c0,cell_area_um2,1559.61
+grd_slice_c0,core_area_um2,7601.72
+grd_slice_c0,die_area_um2,7795.34
+grd_slice_c0,excepted_endpoints,0
+grd_slice_c0,exceptions,2
+grd_slice_c0,hold_slack_ns,0.010264
+grd_slice_c0,period_ns,0.892
+grd_slice_c0,power_mw,46.7646
+grd_slice_c0,setup_slack_ns,0.041493
+grd_slice_c0,synth_cells,9062
+grd_slice_c0,timed_endpoints,5698
+grd_slice_c0,wire_length_um,65753.5
 grd_top,bench_cycles,9120
 grd_top,bench_latency_2d_max,14
 grd_top,bench_latency_2d_min,14
@@ -106,3 +152,28 @@ grd_top_b1,setup_slack_ns,0.077587
 grd_top_b1,synth_cells,4266
 grd_top_b1,timed_endpoints,4990
 grd_top_b1,wire_length_um,114133
+grd_top_c0,bench_cycles,9314
+grd_top_c0,bench_issue_gap_2d_max,6
+grd_top_c0,bench_issue_gap_2d_min,6
+grd_top_c0,bench_issue_gap_3d_max,9
+grd_top_c0,bench_issue_gap_3d_min,9
+grd_top_c0,bench_latency_2d_max,14
+grd_top_c0,bench_latency_2d_min,14
+grd_top_c0,bench_latency_3d_max,20
+grd_top_c0,bench_latency_3d_min,20
+grd_top_c0,bench_samples_per_cycle_2d,1
+grd_top_c0,bench_samples_per_cycle_3d,0.25
+grd_top_c0,cell_area_um2,947.073
+grd_top_c0,core_area_um2,46968
+grd_top_c0,die_area_um2,47514.8
+grd_top_c0,excepted_endpoints,320
+grd_top_c0,exceptions,14
+grd_top_c0,hold_slack_ns,0.00631
+grd_top_c0,latency_spread,0
+grd_top_c0,max_delays_ns,10.892
+grd_top_c0,period_ns,0.892
+grd_top_c0,power_mw,217.52
+grd_top_c0,setup_slack_ns,0.057938
+grd_top_c0,synth_cells,4289
+grd_top_c0,timed_endpoints,4990
+grd_top_c0,wire_length_um,115198
