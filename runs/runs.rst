@@ -613,3 +613,14 @@ are estimates.
      - n/a
      - crossing skew 27.4/21.1 ps
      - c0-first-layout
+   * - signoff-2
+     - ae48d83
+     - all eight
+     - make signoff from a clean checkout (A0, B1, C0): full sign-off and own checks
+     - as release-1.1
+     - 0
+     - as release-1.1
+     - partitions 0, top 9 (A0, B1), 3 (C0)
+     - 0 router, deck pass on 102 of 507 top windows
+     - SIGNOFF PASS on all eight; every own check passed; A0 and B1 DEFs as release 1.0
+     - release-1.1
