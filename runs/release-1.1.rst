@@ -12,7 +12,8 @@ Runs
   ``runs/signoff.csv``; every A0 and B1 row came out unchanged.
 - release-1.1: ``signoff run signoff/NAME.toml --release`` on each of the
   eight configurations, on the same build and at the same commit, with the
-  figures that signoff-2 recorded. The partitions' runs started once
+  figures that signoff-2 recorded (committed as 15e2b19, the same file).
+  The partitions' runs started once
   signoff-2's partitions had passed (``-j 2``, beside signoff-2's tops), the
   tops' once signoff-2 had ended (``-j 5``).
 
@@ -79,6 +80,25 @@ beside the tops from minute 40 on, which slowed the tops.
    own check check-c0-pins-selftest: pass
    own checks done (127 min 39 s)
    whole sign-off: 127 min 39 s, every level and check passed
+
+release-1.1
+-----------
+
+Each configuration gave SIGNOFF PASS with the release bars, the record
+check comparing its figures with those of signoff-2. The partitions' runs
+took 96 to 114 minutes beside signoff-2's tops (22:46 to 00:40), the tops'
+53 to 57 minutes side by side (00:14 to 01:11).
+
+.. code-block:: text
+
+   SIGNOFF PASS grd_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS grd_kernel: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS grd_kernel_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS grd_slice_c0: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS grd_kernel_c0: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS grd_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS grd_top_b1: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS grd_top_c0: 31 passed; not applicable: frozen, antenna, rebuilt
 
 Main figures
 ------------

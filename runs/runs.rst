@@ -617,10 +617,21 @@ are estimates.
      - ae48d83
      - all eight
      - make signoff from a clean checkout (A0, B1, C0): full sign-off and own checks
-     - as release-1.1
+     - A0 and B1 as signoff-1; C0 +41.5 / +45.1 / +57.9
      - 0
-     - as release-1.1
+     - A0 and B1 as signoff-1; C0 +10.3 / +10.2 / +6.3
      - partitions 0, top 9 (A0, B1), 3 (C0)
      - 0 router, deck pass on 102 of 507 top windows
      - SIGNOFF PASS on all eight; every own check passed; A0 and B1 DEFs as release 1.0
+     - release-1.1
+   * - release-1.1
+     - ae48d83
+     - all eight
+     - signoff run --release on each configuration
+     - as signoff-2
+     - 0
+     - as signoff-2
+     - as signoff-2
+     - as signoff-2
+     - SIGNOFF PASS on all eight with the release bars
      - release-1.1
