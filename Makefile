@@ -1,4 +1,4 @@
-# A stepping laid out anew on every layer (STEPPING=c0) takes its own design descriptions and
+# A stepping laid out anew on every layer (STEPPING=c0 or d0) takes its own design descriptions and
 # constraints; without it, A0's.
 STEPPING ?=
 stepping_suffix := $(if $(STEPPING),_$(STEPPING))
@@ -14,6 +14,7 @@ include eco/b1.mk
 include flow/eco.mk
 include flow/handoff.mk
 include flow/c0.mk
+include flow/d0.mk
 
 BUILD ?= build
 PYTHON ?= python3
@@ -103,7 +104,7 @@ eq-grd_slice: $(slice_equiv).proved
 
 # ROUTED NETLISTS
 # Each level's routed netlist against its RTL, guided by its synthesis; the top keeps the
-# partitions as black boxes, as its synthesis does. C0 proves every level so (make c0-eq-routed).
+# partitions as black boxes, as its synthesis does. C0 and D0 prove every level so (make c0-eq-routed).
 define routed_equiv
 $(1)_routed_equiv := $(BUILD)/$(1)/equiv_routed
 $(1)_routed_equiv_env := EQUIV_LIBS='$(KIT_LIBS) $(call sram_libs,$(1))' EQUIV_FILES='$(call design_files,$(1))' \
