@@ -9,19 +9,43 @@ set block [ord::get_db_block]
 # The tree builder would put the SRAMs on a macro tree clocked well ahead of the
 # registers, so their clock pins leave the clock net while the tree is built and
 # join the register tree afterwards.
+# A pin behind its own clock gate stays on the gate, and the gate's clock input
+# leaves the net instead.
+proc clock_gate_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
 set macro_clock_pins {clk rclk wclk}
 set held_pins {}
+set gated_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni $macro_clock_pins} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
+    set gate [clock_gate_driver $net]
+    if {$gate ne ""} {
+      set gate_clock [$gate findITerm CLK]
+      if {[$gate_clock getNet] eq "NULL"} {
+        fail "clock gate [$gate getName] drives more than one SRAM clock pin"
+      }
+      lappend gated_pins [list $gate_clock [[$gate_clock getNet] getName] $iterm]
+      $gate_clock disconnect
+      continue
+    }
     lappend held_pins [list $iterm [$net getName]]
     $iterm disconnect
   }
 }
 puts "clock tree: [llength $held_pins] SRAM clock pins held off the tree"
+if {[llength $gated_pins] > 0} {
+  puts "clock tree: [llength $gated_pins] gates of SRAM clock pins held off the tree"
+}
 
 # TREE
 # Large clusters in SLVT keep the tree at four levels. Its latency, and with it the
@@ -83,8 +107,8 @@ proc late_clock_arrival {pin_name} {
 estimate_parasitics -placement
 set sram_clock_count 0
 set leaf_window 10.0
-foreach held $held_pins {
-  lassign $held iterm root_name
+proc leaf_feed {block root_name iterm leaf_window} {
+  # The net that feeds the leaf buffer of median depth nearest to a clock pin.
   set leaves {}
   foreach leaf [clock_leaf_drivers [$block findNet $root_name]] {
     lassign $leaf inst x y
@@ -109,13 +133,29 @@ foreach held $held_pins {
       set best_distance $distance
     }
   }
-  set feed [[$best findITerm A] getNet]
+  return [[$best findITerm A] getNet]
+}
+foreach held $held_pins {
+  lassign $held iterm root_name
+  set feed [leaf_feed $block $root_name $iterm $leaf_window]
   $iterm connect $feed
   set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $pin_name] \
     -buffer_name clkbuf_sram_$sram_clock_count -net_name clknet_sram_$sram_clock_count
   incr sram_clock_count
   puts "clock tree: $pin_name behind its own buffer from [$feed getName]"
+}
+
+# A gated SRAM clock pin keeps its gate, which takes the place of the pin's own
+# buffer. The gate is sized to drive the 25 fF pin within the clock slew.
+set sram_gate_cell ICGx8DC_ASAP7_75t_SL
+foreach gated $gated_pins {
+  lassign $gated gate_clock root_name iterm
+  set feed [leaf_feed $block $root_name $iterm $leaf_window]
+  $gate_clock connect $feed
+  set gate [$gate_clock getInst]
+  $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+  puts "clock tree: [$gate getName] sized to $sram_gate_cell, from [$feed getName]"
 }
 detailed_placement
 
