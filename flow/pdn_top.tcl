@@ -105,6 +105,31 @@ if {$clearance > 0} {
 }
 puts "landing columns: $columns soft blockages in the spine, $clearance um clear of each strap"
 
+# UNDER THE SLICES' PINS
+# The slices' pins come down into the spine's top rows, where the spine's east-west
+# wires also run, and global route kept its last overflow there on M2. A soft
+# blockage along the spine's top edge, under each slice's span of pins, keeps global
+# placement's cells and their pins below that band.
+set pin_clearance [expr {round($::env(PNR_SPINE_PIN_CLEARANCE) * $units)}]
+set pin_bands 0
+if {$pin_clearance > 0} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "grd_slice"} continue
+    set pin_xs {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      set box [$iterm getBBox]
+      if {[$box yMin] > [[$inst getBBox] yMin] + $units} continue
+      lappend pin_xs [$box xMin] [$box xMax]
+    }
+    if {[llength $pin_xs] == 0} continue
+    [odb::dbBlockage_create $block [tcl::mathfunc::min {*}$pin_xs] [expr {$spine_north - $pin_clearance}] \
+      [tcl::mathfunc::max {*}$pin_xs] $spine_north] setSoft
+    incr pin_bands
+  }
+}
+puts "slice pins: $pin_bands soft blockages along the spine's top edge, $::env(PNR_SPINE_PIN_CLEARANCE) um high"
+
 # PARTITION GRID
 define_pdn_grid -name blocks -voltage_domains CORE -macro -cells {grd_kernel grd_slice} -halo {0 0 0 0}
 add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch {0.34 0.08}
