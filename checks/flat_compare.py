@@ -71,6 +71,10 @@ def main():
                 state = "within" if abs(flat["skew"]) < SKEW_LIMIT else "OVER"
                 print(f"{'':14} crossing skew {flat['skew']:.1f} ps over {flat['registers']} registers, "
                       f"{state} {SKEW_LIMIT:.0f} ps ({flat['pair']})")
+                if state == "OVER":
+                    faults.append(f"{corner} {mode}: crossing skew {flat['skew']:.1f} ps, over {SKEW_LIMIT:.0f} ps")
+            else:
+                faults.append(f"{corner} {mode}: no crossing skew in the flat report")
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:

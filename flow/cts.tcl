@@ -146,16 +146,36 @@ foreach held $held_pins {
   puts "clock tree: $pin_name behind its own buffer from [$feed getName]"
 }
 
-# A gated SRAM clock pin keeps its gate, which takes the place of the pin's own
-# buffer. The gate is sized to drive the 25 fF pin within the clock slew.
-set sram_gate_cell ICGx8DC_ASAP7_75t_SL
+# A gated SRAM clock pin keeps its gate, followed by a clock buffer for the 25 fF pin.
+# The gate's clock input takes the place of the pin's own buffer one stage up the
+# tree, so that the pin is still clocked with the registers, and the gate is sized
+# to load that net as the buffer would (2.2 fF against 2.3).
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set sram_gate_cell ICGx4_ASAP7_75t_SL
+set gate_count 0
 foreach gated $gated_pins {
   lassign $gated gate_clock root_name iterm
   set feed [leaf_feed $block $root_name $iterm $leaf_window]
-  $gate_clock connect $feed
+  set feed_driver [clock_driver $feed]
+  if {$feed_driver eq "" || ![regexp {^BUF} [[$feed_driver getMaster] getName]]} {
+    fail "no tree buffer drives $feed, the feed of [[$gate_clock getInst] getName]"
+  }
+  set upper [[$feed_driver findITerm A] getNet]
+  $gate_clock connect $upper
   set gate [$gate_clock getInst]
   $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
-  puts "clock tree: [$gate getName] sized to $sram_gate_cell, from [$feed getName]"
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $pin_name] \
+    -buffer_name clkbuf_sram_gated_$gate_count -net_name clknet_sram_gated_$gate_count
+  incr gate_count
+  puts "clock tree: [$gate getName] from [$upper getName], one stage above [$feed getName], with its own buffer to $pin_name"
 }
 detailed_placement
 
