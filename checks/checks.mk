@@ -113,7 +113,7 @@ check-reset-assert:
 PIN_REFERENCE_LEF ?= $(abspath $(BUILD))/handoff/a0/grd_top.lef
 PIN_CANDIDATE_LEF ?= $(abspath $(BUILD))/handoff/c0/grd_top.lef
 PIN_SELFTEST_PIN ?= clk
-PIN_SELFTEST_DIR := $(CHECKS_BUILD)/pins_selftest
+PIN_SELFTEST_DIR ?= $(CHECKS_BUILD)/pins_selftest
 require_handoff = for file in $(1); do test -f $$file || { echo "$$file is missing: the hand-off has not written it"; exit 1; }; done
 
 check-c0-pins:
@@ -139,6 +139,54 @@ check-c0-pins-selftest:
 	@echo "pin check self-test passed: $$(cat $(PIN_SELFTEST_DIR)/move.log), and the check failed on that pin alone"
 
 .PHONY: check-c0-pins check-c0-pins-selftest
+
+# D0 TOP IN THE A0 SLOT
+# The same check and self-test on the D0 top's abstract.
+D0_PIN_CHECK = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+  PIN_CANDIDATE_LEF=$(abspath $(BUILD))/handoff/d0/grd_top.lef PIN_SELFTEST_DIR=$(CHECKS_BUILD)/pins_selftest_d0
+
+check-d0-pins:
+	@$(D0_PIN_CHECK) check-c0-pins
+
+check-d0-pins-selftest:
+	@$(D0_PIN_CHECK) check-c0-pins-selftest
+
+.PHONY: check-d0-pins check-d0-pins-selftest
+
+# D0 MEMORY CLOCK GATES
+# Each memory wrapper of D0 against its C0 wrapper, with the macro's and the clock gate's models:
+# rdata equal in every cycle, and each macro clock rising only with its pin's access or in test
+# mode, both proved by induction. make d0-rtl builds the D0 wrappers; neither target builds them.
+GATING_D0_RTL ?= $(abspath $(BUILD))/d0/rtl
+GATING_DIR := $(CHECKS_BUILD)/gating
+GATING_SELFTEST_DIR := $(GATING_DIR)/selftest
+GATING_SELFTEST_KIND ?= grd_sram_256x32
+GATING_FILES := $(foreach name,grd_sram_256x32 grd_sram_64x256 grd_rf_64x64 grd_clock_gate,$(GATING_D0_RTL)/$(name).sv)
+require_d0_rtl = for file in $(1); do test -f $$file || { echo "$$file is missing: make d0-rtl has not built it"; exit 1; }; done
+gating_run = $(PYTHON) $(CHECKS_DIR)/gated_wrapper.py --c0 $(CHECKS_ROOT)/rtl --d0 $(1) --models $(SRAM_MODELS) \
+  --cells $(CHECKS_ROOT)/tb/cells --work $(2)
+
+check-d0-gating:
+	@$(call require_d0_rtl,$(GATING_FILES))
+	@rm -rf $(GATING_DIR)/d0 && mkdir -p $(GATING_DIR)/d0
+	@$(call gating_run,$(GATING_D0_RTL),$(GATING_DIR)/d0)
+
+# The check must fail on a copy of the D0 wrappers whose one clock gate is enabled by ce | we, on
+# that kind's pulses alone and with a counterexample.
+check-d0-gating-selftest:
+	@$(call require_d0_rtl,$(GATING_FILES))
+	@rm -rf $(GATING_SELFTEST_DIR) && mkdir -p $(GATING_SELFTEST_DIR)
+	@$(PYTHON) $(CHECKS_DIR)/gated_wrapper.py --d0 $(GATING_D0_RTL) --write-widened $(GATING_SELFTEST_KIND) \
+	  $(GATING_SELFTEST_DIR)/rtl > $(GATING_SELFTEST_DIR)/widen.log 2>&1 \
+	  || { cat $(GATING_SELFTEST_DIR)/widen.log; echo "gating check self-test FAILED: no widened copy"; exit 1; }
+	@$(call gating_run,$(GATING_SELFTEST_DIR)/rtl,$(GATING_SELFTEST_DIR)) > $(GATING_SELFTEST_DIR)/check.log 2>&1; \
+	  status=$$?; cat $(GATING_SELFTEST_DIR)/check.log; log=$(GATING_SELFTEST_DIR)/check.log; \
+	  [ $$status -ne 0 ] && [ $$(grep -c '): FAILED' $$log) -eq 1 ] && [ $$(grep -c '): proved by' $$log) -eq 5 ] \
+	    && grep -q '^$(GATING_SELFTEST_KIND) pulses (.*): FAILED, counterexample' $$log \
+	  || { echo "gating check self-test FAILED: the widened gate of $(GATING_SELFTEST_KIND) was not caught alone"; exit 1; }
+	@echo "gating check self-test passed: $$(cat $(GATING_SELFTEST_DIR)/widen.log), and the check failed on its pulses alone"
+
+.PHONY: check-d0-gating check-d0-gating-selftest
 
 # ALL
 CHECK_STEPS := check-reset check-reset-assert check-crossing $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-chains-$(level) check-layout-$(level))

@@ -1,0 +1,166 @@
+import argparse
+import os
+import pathlib
+import re
+import shutil
+import signal
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+
+KINDS = {
+    "grd_sram_256x32": dict(harness="gated_wrapper_sram_256x32", model="fakeram7_256x32",
+                            stimulus=42, data=32, gates=1,
+                            pulses="the macro clock rises only with ce or test_mode"),
+    "grd_sram_64x256": dict(harness="gated_wrapper_sram_64x256", model="fakeram7_64x256",
+                            stimulus=264, data=256, gates=1,
+                            pulses="the macro clock rises only with ce or test_mode"),
+    "grd_rf_64x64": dict(harness="gated_wrapper_rf_64x64", model="fakeregfile_64x64",
+                         stimulus=78, data=64, gates=2,
+                         pulses="wclk rises only with we or test_mode, rclk only with re or test_mode"),
+}
+TASKS = ("equal", "pulses")
+WIDER = {"ce": "we", "we": "re", "re": "we"}
+GATE_FILE = "grd_clock_gate.sv"
+CELL_MODEL = "ICGx1_ASAP7_75t_R.sv"
+HERE = pathlib.Path(__file__).resolve().parent
+
+
+def write_widened(d0, kind, out):
+    # The D0 wrappers and their clock gate, with the first gate of one kind enabled by one more
+    # input than its access: ce | we, or we | re for the register file's write clock.
+    out.mkdir(parents=True, exist_ok=True)
+    for name in [f"{k}.sv" for k in KINDS] + [GATE_FILE]:
+        shutil.copyfile(d0 / name, out / name)
+    path = out / f"{kind}.sv"
+    text = path.read_text()
+    gate = re.search(r"(\.en\s*\()\s*(ce|we|re)\s*(\))", text)
+    if not gate:
+        sys.exit(f"gating check FAILED: {path} has no gate enabled by ce, we or re")
+    wider = f"{gate.group(2)} | {WIDER[gate.group(2)]}"
+    path.write_text(text[:gate.start()] + gate.group(1) + wider + gate.group(3) + text[gate.end():])
+    print(f"{kind}'s clock gate enabled by {wider} in the copy")
+
+
+def prepare(kind, args, work):
+    spec = KINDS[kind]
+    models = [args.models / f"{spec['model']}.sv", args.cells / CELL_MODEL]
+    template = (HERE / "gated_wrapper.sby").read_text()
+    fields = {
+        "DEPTH": str(args.depth),
+        "TIMEOUT": str(args.timeout),
+        "LIBMAP": str(work / "gated_wrapper.map"),
+        "HARNESS_FILE": str(HERE / "gated_wrapper.sv"),
+        "PROPS_FILE": str(HERE / "gated_wrapper_props.sv"),
+        "MODELS": " ".join(str(m) for m in models),
+        "HARNESS": spec["harness"],
+        "GATES": str(spec["gates"]),
+        "DEFINES": f"-DHARNESS={spec['harness']} -DSTIMULUS_W={spec['stimulus']} -DDATA_W={spec['data']} "
+                   f"-DGATES={spec['gates']}",
+    }
+    text = re.sub(r"@([A-Z_]+)@", lambda m: fields[m.group(1)], template)
+    (work / f"{kind}.sby").write_text(text)
+
+
+def verdict_of(kind, task, args, work, returncode):
+    # A task's verdict comes from its status file and its log together.
+    folder = work / f"{kind}_{task}"
+    log = folder / "logfile.txt"
+    status = folder / "status"
+    status = (status.read_text().split() or [""])[0] if status.exists() else ""
+    text = log.read_text() if log.exists() else ""
+    done = re.search(r"DONE \((\w+), rc=(\d+)\)", text)
+    elapsed = re.search(r"summary: Elapsed clock time \[H:MM:SS \(secs\)\]: \S+ \((\d+)\)", text)
+    seconds = f", {elapsed.group(1)} s" if elapsed else ""
+    if status == "PASS" and done and done.groups() == ("PASS", "0") and "successful proof by k-induction" in text:
+        return f"proved by {args.depth}-step induction{seconds}"
+    if status == "FAIL":
+        traces = sorted(folder.glob("engine_*/trace*.vcd"))
+        return f"FAILED, counterexample in {traces[0] if traces else log}{seconds}"
+    if status == "TIMEOUT" or "Reached TIMEOUT" in text:
+        return f"FAILED, no answer within {args.timeout} s, see {log}"
+    if status == "UNKNOWN":
+        return f"FAILED, the induction did not close at depth {args.depth}, see {log}{seconds}"
+    if returncode is None:
+        return f"FAILED, no answer within {args.timeout + 120} s, see {work}/{kind}.log"
+    return f"FAILED, the run ended with {status or 'no status'} (return code {returncode}), see {work}/{kind}.log"
+
+
+def prove(kind, args, work):
+    # Both tasks of a kind in one sby run, which keeps the status database of the kind to itself.
+    for folder in [work / kind] + [work / f"{kind}_{task}" for task in TASKS]:
+        shutil.rmtree(folder, ignore_errors=True)
+    run = subprocess.Popen(["sby", "-f", f"{kind}.sby", *TASKS], cwd=work, stdout=subprocess.PIPE,
+                           stderr=subprocess.STDOUT, text=True, start_new_session=True)
+    try:
+        output, _ = run.communicate(timeout=args.timeout + 120)
+        returncode = run.returncode
+    except subprocess.TimeoutExpired:
+        output, returncode = None, None
+    # Whatever sby left running, or all of it when it did not stop in time: its process group,
+    # which this run started.
+    try:
+        os.killpg(run.pid, signal.SIGKILL)
+    except ProcessLookupError:
+        pass
+    if output is None:
+        output, _ = run.communicate()
+    (work / f"{kind}.log").write_text(output)
+    return [verdict_of(kind, task, args, work, returncode) for task in TASKS]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--c0", type=pathlib.Path, help="folder of the C0 wrappers (rtl/)")
+    parser.add_argument("--d0", type=pathlib.Path, required=True, help="folder of the D0 wrappers")
+    parser.add_argument("--models", type=pathlib.Path, help="folder of the macro models")
+    parser.add_argument("--cells", type=pathlib.Path, help="folder of the clock gate cell's model")
+    parser.add_argument("--work", type=pathlib.Path)
+    parser.add_argument("--depth", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=240, help="seconds for one proof")
+    parser.add_argument("--write-widened", nargs=2, metavar=("KIND", "OUT"))
+    args = parser.parse_args()
+
+    if args.write_widened:
+        kind, out = args.write_widened
+        if kind not in KINDS:
+            sys.exit(f"gating check FAILED: no wrapper kind {kind}")
+        write_widened(args.d0, kind, pathlib.Path(out))
+        return
+    if not (args.c0 and args.models and args.cells and args.work):
+        parser.error("--c0, --models, --cells and --work are needed for a proof")
+
+    sources = [args.c0 / f"{k}.sv" for k in KINDS] + [args.d0 / f"{k}.sv" for k in KINDS] + \
+        [args.d0 / GATE_FILE, args.cells / CELL_MODEL] + [args.models / f"{s['model']}.sv" for s in KINDS.values()]
+    missing = [str(s) for s in sources if not s.is_file()]
+    if missing:
+        sys.exit(f"gating check FAILED: {', '.join(missing)} missing")
+
+    work = args.work.resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    # Both steppings name their wrappers alike: each goes to its own library.
+    c0 = ", ".join(str((args.c0 / f"{k}.sv").resolve()) for k in KINDS)
+    d0 = ", ".join(str((args.d0 / name).resolve()) for name in [f"{k}.sv" for k in KINDS] + [GATE_FILE])
+    (work / "gated_wrapper.map").write_text(f"library c0 {c0};\nlibrary d0 {d0};\n")
+    args.models = args.models.resolve()
+    args.cells = args.cells.resolve()
+    for kind in KINDS:
+        prepare(kind, args, work)
+
+    with ThreadPoolExecutor(max_workers=len(KINDS)) as pool:
+        verdicts = dict(zip(KINDS, pool.map(lambda kind: prove(kind, args, work), KINDS)))
+    failed = 0
+    for kind, kind_verdicts in verdicts.items():
+        for task, verdict in zip(TASKS, kind_verdicts):
+            meaning = "rdata of D0 equals C0 in every cycle" if task == "equal" else KINDS[kind]["pulses"]
+            print(f"{kind} {task} ({meaning}): {verdict}")
+            failed += verdict.startswith("FAILED")
+    proofs = len(KINDS) * len(TASKS)
+    if failed:
+        print(f"gating check FAILED: {failed} of {proofs} proofs", flush=True)
+        sys.exit(1)
+    print(f"gating check passed: {proofs} proofs")
+
+
+if __name__ == "__main__":
+    main()
