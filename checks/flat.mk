@@ -29,3 +29,22 @@ flat-timing:
 	  > $(FLAT_DIR)/summary.txt; status=$$?; cat $(FLAT_DIR)/summary.txt; exit $$status
 
 .PHONY: flat-timing
+
+# SRAM PIN TIMING
+# Setup and hold at every macro's pins and at the enables of the clock gates in front of
+# them, at SS and FF, from the parasitics that flat-timing writes (run it first). A report for
+# the run records, not a pass or fail: make macro-pins, make c0-macro-pins, make d0-macro-pins.
+MACRO_PIN_LEVELS := grd_slice grd_kernel
+MACRO_PIN_DIR := $(FLAT_BUILD)/macro_pins
+macro_pins_session = MACRO_PINS_LEVEL=$(1) MACRO_PINS_CORNER=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+  MACRO_PINS_NETLIST=$(FLAT_BUILD)/$(1)/pnr/9_final.v MACRO_PINS_SPEF=$(FLAT_DIR)/$(1).spef \
+  MACRO_PINS_SDC='$(call flat_sdc,$(1),func)' MACRO_PINS_OUT=$(MACRO_PIN_DIR)/$(1)_$(2).txt \
+  $(PNR) -exit $(FLAT_ROOT)/flow/macro_pins.tcl > $(MACRO_PIN_DIR)/$(1)_$(2).log 2>&1 \
+  || { tail -5 $(MACRO_PIN_DIR)/$(1)_$(2).log; echo "macro pins: $(1) $(2) failed"; exit 1; }
+
+macro-pins:
+	@rm -rf $(MACRO_PIN_DIR) && mkdir -p $(MACRO_PIN_DIR)
+	@$(foreach level,$(MACRO_PIN_LEVELS),$(foreach corner,$(FLAT_CORNERS),$(call macro_pins_session,$(level),$(corner)) &&)) true
+	@cat $(MACRO_PIN_DIR)/*.txt
+
+.PHONY: macro-pins

@@ -41,7 +41,6 @@ D0_MAKE = $(MAKE) --no-print-directory BUILD=$(D0_BUILD) STEPPING=d0 FLOORPLAN_B
 d0-%: d0-rtl $(BUILD)/grd_kernel/synth/netlist.v $(BUILD)/grd_slice/synth/netlist.v
 	@$(D0_MAKE) $*
 
-.PHONY: d0-rtl
 
 # Every level of D0 to GDS and views, the partitions side by side.
 d0-partitions: d0-rtl $(BUILD)/grd_kernel/synth/netlist.v $(BUILD)/grd_slice/synth/netlist.v
@@ -51,3 +50,5 @@ d0-layout: d0-partitions
 	@$(D0_MAKE) gds-grd_top
 
 .PHONY: d0-partitions d0-layout
+
+.PHONY: d0-rtl
