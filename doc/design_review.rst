@@ -256,5 +256,88 @@ and run on the design as it stood. The table keeps them.
        no-sample words at zero coordinates in both modes, none of which may
        set ``HALO``
 
+Stepping D0 review
+------------------
+
+The D0 plan (Smithsonite-GRD architecture, section "Stepping D0: memory clock
+gating at 1.12 GHz") was read by one reviewer who had no part in it, against
+the requirements, that section and the released design, across the change in
+operation, resets, scan, mode changes and the budgets. No functional fault was
+found: each gate's enable is its macro's own access term, and the models do
+nothing on an edge without an access. The six findings keep the review's
+numbers with a D in front. The plan was fixed for each before D0 was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 26 8 24 24
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D16
+     - Gated macro clock neither within slew nor balanced
+     - ICGx1 into a 25 fF macro clock pin gives about 103 ps of slew against
+       the 60 ps limit. The tree script takes macro clock pins off the net and
+       looks for leaves on it, which a gate's output net does not have. Hung
+       where C0's macro buffer was, the pin would arrive one gate and one
+       buffer after the launching flops.
+     - serious
+     - the tree script holds the gate's clock input off the tree in place of
+       the macro pin, feeds it from the net that feeds a leaf buffer of median
+       depth, where C0 put the pin's own buffer, and sizes the gate to
+       ICGx8DC in SLVT
+     - signoff's electrical check (clock slew) and slack at SS and FF on
+       grd_slice_d0 and grd_kernel_d0; setup and hold at the macro pins in
+       the D0 record
+   * - D17
+     - Register file has two clock pins, kernel goal too loose
+     - The plan counted three kernel clock pins where there are four (wclk and
+       rclk, 12.1 mW in C0). With a goal of 23.0 mW, gating the tables alone
+       (22.8 mW) or the queue alone (22.6 mW) passed.
+     - serious
+     - one gate per clock pin (wclk with ``we``, rclk with ``re``), and a
+       kernel goal of 20.0 mW against an estimate of 18.4 mW
+     - the power goal of grd_kernel_d0, and the instance power report by
+       unit and kind in the D0 record
+   * - D18
+     - Top power from typed partition figures
+     - C0's top configuration types the partitions' power (46.8 and
+       27.0 mW). Carried into D0, the top goal would pass or fail whatever
+       the partitions do.
+     - minor
+     - the D0 top types no partition power, so signoff takes each partition's
+       power from its own D0 run; the top goal of 152 mW is the partitions'
+       goals plus the top's own 3.3 mW
+     - the power goal of grd_top_d0
+   * - D19
+     - Queue read enable is a long path
+     - ``issue`` starts at the register file's read data, 218 ps after its
+       clock, and passes the sequencer's decision before it reaches the read
+       clock's gate: about 340 ps against about 750 ps required.
+     - minor
+     - named as a path that placed timing must confirm
+     - the kernel's placed and routed timing of that gate's enable, in the
+       D0 record
+   * - D20
+     - A widened enable is invisible to the bench
+     - Because ``ce_in`` keeps its function, a gate enable that is always on
+       changes no output, so the bench cannot see it.
+     - minor
+     - a formal check for each wrapper kind that the gated clock pulses only
+       in a cycle with an access and that the gated wrapper equals C0's, seen
+       to fail once on a widened enable
+     - ``make check-d0-gating`` and ``make check-d0-gating-selftest``, and
+       the power goals
+   * - D21
+     - Estimate basis not stated
+     - The slice's macro power includes 17.0 mW of fixed per-instance figure
+       that gating cannot reduce.
+     - minor
+     - stated in the plan's estimate
+     - the power split by unit and kind in the D0 record
+
 Later work that changes the architecture is reviewed in the same way before
 it lands, and its findings are added to these tables.
