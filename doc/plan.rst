@@ -743,6 +743,53 @@ c0-top-landing).
 Hold stays at A0's margins or above, since the hold repair's targets and the
 minimum input delays are A0's.
 
+Stepping D0
+-----------
+
+D0 is C0 with its memory clocks gated, for power on the 1.12 GHz grade. It
+carries C0's function, period, outlines, pins, port budgets and limits, and
+adds power goals on the locked workload: a slice at most 32.0 mW, the kernel
+at most 20.0 mW, the top at most 152 mW.
+
+Nearly all of a partition's power is in its macros. Each macro costs a fixed
+figure of the limits (2.12, 4.23 and 3.17 mW for the 256x32, 64x256 and
+64x64 memories) that gating cannot reduce, and the kit's model charges
+1.345 pJ on every edge at each of its clock pins, whatever ``ce_in`` is:
+3.016 mW a pin at 1.12 GHz, 36 pins, 108.6 mW in all. In the workload a bank
+is accessed in about 27.5% of the cycles, the queue's write and read ports
+in 27.5% each, the x table in 27.6% and the y/z table in 33.0%. Clocking
+each pin only in a cycle with an access leaves a slice at about 29.3 mW and
+the kernel at about 18.4 mW, and the top at 4 x 29.3 + 18.4 + 3.3 =
+138.9 mW.
+
+- D0's RTL is C0's with one patch (``steppings/d0_macro_clock_gates.patch``)
+  applied to a copy in the build folder. Each memory wrapper clocks each of
+  its macro's clock pins through its own ``grd_clock_gate``, enabled by that
+  pin's access at the next edge: ``ce`` for the SRAMs (table writes
+  included), ``we`` for the register file's ``wclk`` and ``re`` for its
+  ``rclk``. ``test_en`` is ``test_mode``, so the macros are clocked in shift
+  and capture, where their enables stay held off as in C0. ``ce_in`` keeps
+  its function.
+- A stopped macro holds its output as it does with ``ce_in`` low, so every
+  consumer of the read data sees what it sees in C0. The gating check proves
+  this for each wrapper kind against C0's with the macro's model.
+- The tree script holds each gate's clock input off the tree while the tree
+  is built, as it holds a macro pin in C0. It then feeds the gate from the
+  net one stage above the leaf buffer that C0 would have fed the pin's own
+  buffer from, and the gate (ICGx4 in SLVT, 2.2 fF at its clock input, about
+  a clock buffer's load) drives the macro pin through a clock buffer of its
+  own. A gate sized to drive the 25 fF pin itself (ICGx8DC, 5.9 fF at its
+  clock input) loaded the leaf nets that it hung on, and the registers there
+  came 26 ps late.
+- The gates' enables are the wrappers' ``ce``, ``we`` and ``re``, which come
+  from flops already on the chains, so the chains and their lengths are
+  C0's. The queue's read enable (``issue``) starts at the register file's
+  read data and passes the sequencer's decision; it is the one long enable
+  path, and the routed timing of each gate's enable is in the D0 record.
+- The top is C0's with one addition: global placement keeps a band of
+  2.16 um (eight rows) along the spine's top edge clear under each slice's
+  pins, where C0's top kept its last global route overflow.
+
 Main sizes and margins
 ----------------------
 
