@@ -286,9 +286,9 @@ numbers with a D in front. The plan was fixed for each before D0 was built.
        buffer after the launching flops.
      - serious
      - the tree script holds the gate's clock input off the tree in place of
-       the macro pin, feeds it from the net that feeds a leaf buffer of median
-       depth, where C0 put the pin's own buffer, and sizes the gate to
-       ICGx8DC in SLVT
+       the macro pin, feeds it one stage above the leaf feed where C0 put the
+       pin's own buffer, and follows the gate (ICGx4 in SLVT) with a clock
+       buffer for the pin
      - signoff's electrical check (clock slew) and slack at SS and FF on
        grd_slice_d0 and grd_kernel_d0; setup and hold at the macro pins in
        the D0 record

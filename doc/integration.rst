@@ -207,26 +207,71 @@ length. ``make check-c0-pins-selftest`` expects A0's LEF to pass against
 itself, and a copy of C0's LEF with one pin moved along its edge to fail on
 that pin alone.
 
+Stepping D0
+-----------
+
+Stepping D0 is C0 with each SRAM clock pin behind a clock gate of its own,
+enabled only in a cycle in which the pin is used. It carries C0's function,
+period, port budgets, outline and pins, and ``make check-d0-pins`` compares
+its top's hand-off LEF with A0's as ``make check-c0-pins`` does for C0.
+Nothing changes at the pins. What changes for the chip is power and the
+partitions' clock pin delays.
+
+The block draws about 138 mW on the locked workload at 892 ps, against
+218 mW for C0: each slice 29.2 mW, the kernel 18.4 mW and the top's own logic
+3.3 mW. The chip's supply plan may take these figures for D0, with the
+feed points of Power unchanged. They rest on the SRAMs' typical-only views
+and are estimates.
+
+D0's partitions have trees of their own, and D0's top is balanced with their
+latencies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Latency from the clock pin (median)
+     - A0
+     - C0
+     - D0
+   * - ``grd_kernel``
+     - 133.4 ps
+     - 129.2 ps
+     - 122.5 ps
+   * - ``grd_slice``
+     - 111.9 ps
+     - 119.1 ps
+     - 135.0 ps
+
+In D0 the top's tree puts one buffer in front of each partition's clock pin:
+9.0 ps in front of the kernel's and 11.1 to 12.6 ps in front of the slices'.
+The top's netlist, SPEF and Liberty hold these delays, and the chip balances
+``clk`` as one pin, as for A0 and C0.
+
+The macros are clocked in shift and capture, as in C0, since each gate's
+test enable is ``test_mode``. Scan chains and their lengths are C0's.
+
 Hand-off views
 --------------
 
-Every view is delivered for each stepping, A0, B1 and C0, by ``make
-handoff`` (or ``make handoff-a0``, ``make handoff-b1`` and ``make
-handoff-c0``) into ``build/handoff/<stepping>/``. The set reads the routed
+Every view is delivered for each stepping, A0, B1, C0 and D0, by ``make
+handoff`` (or ``make handoff-a0``, ``make handoff-b1``, ``make
+handoff-c0`` and ``make handoff-d0``) into ``build/handoff/<stepping>/``. The set reads the routed
 layouts and the partitions' views as they lie and rebuilds none of them. It
 fails if any of its 36 views is missing or empty, and writes ``SHA256SUMS``
 over them last.
 B1 fails with "B1 kernel not built" until the B1 kernel's database and views
 exist, and C0 fails with "C0 not built" until every level's database, GDS
-and partition views exist in ``build/c0/``. A GDS that was not merged from
+and partition views exist in ``build/c0/``, and D0 likewise with "D0 not
+built" for ``build/d0/``. A GDS that was not merged from
 the DEF beside it stops the set as well.
 
 B1 changes the kernel alone. The B1 top is A0's top layout with the B1
 kernel's GDS merged in, so its DEF, netlist, LEF, SPEF and SDC are those of
 A0. Only its Liberty differs, because it is timed through the B1 kernel's
-views. C0's views all come from C0's own layouts and partition views. Its
-Liberty and its functional SDC are timed at C0's period, and its shift SDC
-holds the same shift-mode constraints as A0's.
+views. C0's and D0's views all come from each stepping's own layouts and
+partition views. Their Liberty and functional SDC are timed at 892 ps, and
+their shift SDC holds the same shift-mode constraints as A0's.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +355,7 @@ The map has one row for each spare cell, the tie cells included.
        net reaches a cell outside its own set
 
 Every spare of A0 must keep its type and place in B1, or the map is not
-written. C0 places spares of its own, so its map is taken against its own
+written. C0 and D0 place spares of their own, so each map is taken against its own
 DEF and shows every spare unused. In the current databases the slice has 320
 spare cells in 32 sets, the kernel 370 in 37 and the top 190 in 19, in every
 stepping. B1 uses 33 of the kernel's (13 NAND2, 8 NOR2, 10 INV, one AO22 and
@@ -360,6 +405,8 @@ What integration must do
 - Take C0 only on the same approval, because it carries B1's function, and
   only with ``make check-c0-pins`` passing on the delivered LEF (see
   Stepping C0).
+- Take D0 on the same terms as C0, with ``make check-d0-pins`` passing on
+  its delivered LEF (see Stepping D0).
 - Leave the partitions' clock pins alone. Each has delay buffers in front of
   it in the top's netlist, set by the top's clock tree so that partition and
   top registers line up within the 30 ps crossing skew. Flat timing must read
