@@ -64,6 +64,29 @@ grd_kernel_c0,setup_slack_ns,0.045104
 grd_kernel_c0,synth_cells,9643
 grd_kernel_c0,timed_endpoints,10052
 grd_kernel_c0,wire_length_um,92327.7
+grd_kernel_d0,bench_cycles,9314
+grd_kernel_d0,bench_issue_gap_2d_max,6
+grd_kernel_d0,bench_issue_gap_2d_min,6
+grd_kernel_d0,bench_issue_gap_3d_max,9
+grd_kernel_d0,bench_issue_gap_3d_min,9
+grd_kernel_d0,bench_latency_2d_max,14
+grd_kernel_d0,bench_latency_2d_min,14
+grd_kernel_d0,bench_latency_3d_max,20
+grd_kernel_d0,bench_latency_3d_min,20
+grd_kernel_d0,bench_samples_per_cycle_2d,1
+grd_kernel_d0,bench_samples_per_cycle_3d,0.25
+grd_kernel_d0,cell_area_um2,1756.03
+grd_kernel_d0,core_area_um2,8727.47
+grd_kernel_d0,die_area_um2,8932.41
+grd_kernel_d0,excepted_endpoints,0
+grd_kernel_d0,exceptions,2
+grd_kernel_d0,hold_slack_ns,0.009007
+grd_kernel_d0,period_ns,0.892
+grd_kernel_d0,power_mw,18.3764
+grd_kernel_d0,setup_slack_ns,0.037095
+grd_kernel_d0,synth_cells,9299
+grd_kernel_d0,timed_endpoints,10060
+grd_kernel_d0,wire_length_um,92315.1
 grd_slice,bench_cycles,9120
 grd_slice,bench_latency_2d_max,14
 grd_slice,bench_latency_2d_min,14
@@ -106,6 +129,29 @@ grd_slice_c0,setup_slack_ns,0.041493
 grd_slice_c0,synth_cells,9062
 grd_slice_c0,timed_endpoints,5698
 grd_slice_c0,wire_length_um,65753.5
+grd_slice_d0,bench_cycles,9314
+grd_slice_d0,bench_issue_gap_2d_max,6
+grd_slice_d0,bench_issue_gap_2d_min,6
+grd_slice_d0,bench_issue_gap_3d_max,9
+grd_slice_d0,bench_issue_gap_3d_min,9
+grd_slice_d0,bench_latency_2d_max,14
+grd_slice_d0,bench_latency_2d_min,14
+grd_slice_d0,bench_latency_3d_max,20
+grd_slice_d0,bench_latency_3d_min,20
+grd_slice_d0,bench_samples_per_cycle_2d,1
+grd_slice_d0,bench_samples_per_cycle_3d,0.25
+grd_slice_d0,cell_area_um2,1525.8
+grd_slice_d0,core_area_um2,7601.72
+grd_slice_d0,die_area_um2,7795.34
+grd_slice_d0,excepted_endpoints,0
+grd_slice_d0,exceptions,2
+grd_slice_d0,hold_slack_ns,0.01084
+grd_slice_d0,period_ns,0.892
+grd_slice_d0,power_mw,29.1611
+grd_slice_d0,setup_slack_ns,0.037637
+grd_slice_d0,synth_cells,9022
+grd_slice_d0,timed_endpoints,5714
+grd_slice_d0,wire_length_um,65391.2
 grd_top,bench_cycles,9120
 grd_top,bench_latency_2d_max,14
 grd_top,bench_latency_2d_min,14
