@@ -635,3 +635,58 @@ are estimates.
      - as signoff-2
      - SIGNOFF PASS on all eight with the release bars
      - release-1.1
+   * - d0-1
+     - f7e78b6
+     - grd_slice_d0, grd_kernel_d0
+     - first D0 layout (gates of ICGx8DC on the leaf feed): full sign-off
+     - +29.9 / +33.1
+     - 0
+     - +11.0 / +10.8
+     - 0
+     - 0
+     - power 29.11 / 18.35 mW; flat crossing skew 33.7 ps at SS, over 30 (gates' 5.9 fF on one leaf)
+     - d0-first-layout
+   * - d0-2
+     - 03db538
+     - grd_slice_d0, grd_kernel_d0
+     - gates of ICGx4 one stage above the leaf feed, each with its own clock buffer: full sign-off, --record
+     - +37.6 / +37.1
+     - 0
+     - +10.8 / +9.0
+     - 0
+     - 0
+     - SIGNOFF PASS; power 29.16 / 18.38 mW (goals 32.0 / 20.0); IR 0.19/0.20%, 0.30/0.27%
+     - d0-first-layout
+   * - d0-2
+     - 03db538
+     - grd_top_d0
+     - D0 top, band of 2.16 um under the slices' pins: global route, flat timing, IR of both stacks
+     - flat +29.5
+     - 0
+     - flat +4.5
+     - 4 (8 without the band; 3 with stock stacks)
+     - 0 router
+     - power 138.3 mW (goal 152); crossing skew 16.6/11.8 ps; IR on-grid 0.51/0.53%, stock 0.47/0.32%
+     - d0-first-layout
+   * - signoff-3
+     - 49ce3f1
+     - all eleven
+     - make signoff from a clean checkout (A0, B1, C0, D0): full sign-off and own checks
+     - A0, B1 and C0 as signoff-2; D0 +37.6 / +37.1 / +73.0
+     - 0
+     - A0, B1 and C0 as signoff-2; D0 +10.8 / +9.0 / +4.5
+     - partitions 0, top 9 (A0, B1), 3 (C0), 4 (D0)
+     - 0 router, deck pass on 102 of 507 top windows
+     - SIGNOFF PASS on all eleven; every own check passed; A0, B1 and C0 DEFs as release 1.1; D0 power 29.2 / 18.4 / 138.3 mW
+     - release-1.2
+   * - release-1.2
+     - 49ce3f1
+     - all eleven
+     - signoff run --release on each configuration
+     - as signoff-3
+     - 0
+     - as signoff-3
+     - as signoff-3
+     - as signoff-3
+     - SIGNOFF PASS on all eleven with the release bars
+     - release-1.2
