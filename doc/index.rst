@@ -3,7 +3,7 @@ Smithsonite-GRD
 
 Smithsonite-GRD is the non-uniform FFT interpolation engine of the MRI and
 radio-astronomy reconstruction accelerator, built in ASAP7 for a 1.06 GHz
-core clock.
+core clock, and for 1.12 GHz from stepping C0 on.
 
 .. toctree::
    :maxdepth: 1
@@ -12,3 +12,6 @@ core clock.
    interface
    design_review
    integration
+   steppings
+   releases
+   open

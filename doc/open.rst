@@ -1,0 +1,74 @@
+Open items
+==========
+
+These targets stay open, or are not covered by the runs of the current
+release. The pending list of sign-off (``signoff/pending``) is empty, and it
+takes rows of sign-off checks alone, so none of these has a row there.
+
+Global route overflow
+---------------------
+
+- The top's global route ends with 9 tracks of overflow in A0 and B1, all
+  against the adjusted capacity with free tracks left, which detailed
+  routing closes with no marker; the partitions end with none. Soft
+  blockages beside the M7 landing straps brought it down from 20 to 9 (13
+  in top-13); no variant of blockages, padding, density or layer reserve
+  reached zero. What limits it is the capacity left beside the landing
+  straps' via stacks, which the spine's east-west wires cross
+  (`top-landing-columns <../runs/top-landing-columns.rst>`__). The target
+  stays open.
+- C0's top ends global route with 3 tracks of overflow, on M2 in the spine's
+  top rows under the slices' pins. On-grid stack vias took it from 11 to 3;
+  landing on alternate rails reached 4 but doubled the VDD drop (1.04%), and
+  no variant reached zero (`c0-top-landing <../runs/c0-top-landing.rst>`__).
+  The target stays open, and detailed routing closes it with no marker.
+- D0's top ends global route with 4 tracks of overflow, on M2 and M4 in the
+  spine under u_slice1's west end. The band under the slices' pins took it
+  from 8 to 4 (from 6 to 1 on the first D0 partitions); the detailed router
+  closes it with no marker (`d0-first-layout
+  <../runs/d0-first-layout.rst>`__). The target stays open.
+- E0's top ends global route with no overflow (1 track before repair, beside
+  a landing stack), the first of the tops to do so (`e0-first-layout
+  <../runs/e0-first-layout.rst>`__).
+
+Hold margins
+------------
+
+- D0's top meets hold at FF by +4.5 ps, 0.3 ps under A0's +4.8 ps (C0
+  +6.3 ps); its partitions are above A0's (slice +10.8, kernel +9.0 ps). At
+  the slice's macro pins D0's hold at FF is +17.7 ps, above the level's A0
+  margin but under A0's +29.1 ps at the same pins (`d0-first-layout
+  <../runs/d0-first-layout.rst>`__).
+- E0's kernel meets hold at FF by +4.5 ps in sign-off, at ``scan_in[7]``
+  into the first flop of its chain with the port's minimum input delay of
+  zero: above zero, and under D0's +9.0 ps and A0's +8.5 ps. At the
+  kernel's macro pins E0's hold at FF is +14.2 ps (the queue's register
+  file), above the level's A0 margin but under A0's +16.9 ps at the same pins
+  (`e0-first-layout <../runs/e0-first-layout.rst>`__).
+- The slice meets hold at FF by +2.0 ps on its fill control inputs, whose
+  minimum delay is taken as zero; flat timing reads the same endpoints at
+  +8.0 to +9.4 ps (Smithsonite-GRD plan, section Hold margins).
+
+Not covered by the runs
+-----------------------
+
+- The release run of 1.3 was stopped after every configuration had passed
+  and before its last own checks ran (`release-1.3
+  <../runs/release-1.3.rst>`__ lists them); those had passed on the same
+  layouts in signoff-3 and runs e0-4 and e0-5.
+- The slice has no macro-free 40 x 40 um window in any stepping (in E0 its
+  free rows are 15.3 um high under the banks and 17.3 um wide between them),
+  so the window rule for spares has nothing to judge there; the slice's
+  spares stand on the spare grid (2.37% of E0's routed cells).
+- C0's, D0's and E0's top equivalence is proved with both clocks, crossings
+  judged best effort and the checker's rule against pulses on clocks and
+  resets off, which found no partner for the read data's word register;
+  sign-off's crossing and structure checks judge those in full.
+- The design rule deck checks a fifth of the top's windows per draw, as the
+  sign-off command is built to: 102 of the top's 507 windows in each top
+  run of A0 to D0, 84 of 420 in E0's. The rest are unchecked.
+- The spare mapping of the B1 changes runs on Yosys and ABC in place of
+  the synthesis tool (`tools <../tools/README.rst>`__).
+- Mutants left alive are each read and either killed by a test or argued
+  equivalent in `mutant-survivors <../runs/mutant-survivors.rst>`__; the
+  slice's control score sits on the 70% bar.
