@@ -197,6 +197,11 @@ bench:
 # own checks; one line a level and a check in build/signoff/summary.txt.
 SIGNOFF_THREADS ?= 3
 SIGNOFF_TOP_THREADS ?= 5
+# Lanes of own checks that run at once beside the five tops' runs. A top's run averaged under two
+# cores at -j 5 (grd_top_e0, 109 CPU minutes in 59 min). An own check averages one to three, runs
+# four threads at most (the gating check six proofs at once, for a minute) and peaked at 0.4 to
+# 1.2 GB where measured. Three lanes bring the 15 cores to about full, and a fourth would overload them.
+SIGNOFF_CHECK_JOBS ?= 3
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITIONS := grd_slice grd_kernel
 SIGNOFF_PARTITION_CONFIGS := grd_slice grd_kernel grd_kernel_b1 grd_slice_c0 grd_kernel_c0 grd_slice_d0 grd_kernel_d0 \
@@ -221,7 +226,10 @@ signoff:
 	  SIGNOFF_TOP_THREADS=$(SIGNOFF_TOP_THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" PNR_THREADS=$(PNR_THREADS) \
 	  PARTITIONS="$(SIGNOFF_PARTITIONS)" PARTITION_CONFIGS="$(SIGNOFF_PARTITION_CONFIGS)" \
 	  TOP_CONFIGS="$(SIGNOFF_TOP_CONFIGS)" PARTITION_STEPPING_BUILDS="$(SIGNOFF_PARTITION_STEPPING_BUILDS)" \
-	  TOP_STEPPING_BUILDS="$(SIGNOFF_TOP_STEPPING_BUILDS)" OWN_CHECKS="$(SIGNOFF_OWN_CHECKS)" bash flow/signoff_all.sh
+	  TOP_STEPPING_BUILDS="$(SIGNOFF_TOP_STEPPING_BUILDS)" OWN_CHECKS="$(SIGNOFF_OWN_CHECKS)" \
+	  CHECK_JOBS=$(SIGNOFF_CHECK_JOBS) CHECK_INPUTS="$(B1_RTL)/.patched $(C0_RTL)/.patched $(D0_RTL)/.patched \
+	  $(E0_RTL)/.patched $(grd_kernel_synth)/netlist.v $(grd_slice_synth)/netlist.v $(CELL_MODELS) $(B1_TOP)/9_final.gds" \
+	  bash flow/signoff_all.sh
 
 # CI
 # The layout provides the slice's flow through global placement and the floorplan check.
