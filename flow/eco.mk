@@ -44,11 +44,11 @@ $(B1_PNR)/eco_plan.tcl: $(B1_PNR)/eco_plan.inputs
 b1_pnr_env = $(call pnr_env,grd_kernel) PNR_DIR=$(B1_PNR) PNR_VIEWS=$(B1_VIEWS)
 
 $(B1_PNR)/9_final.inputs: $(B1_PNR)/eco_plan.tcl FORCE
-	@$(call digest,$@,$(grd_kernel_common) $(FLOW_DIR)/eco_b1.tcl $(A0_KERNEL_PNR)/9_final.odb $<,$(grd_kernel_backend_settings))
+	@$(call digest,$@,$(grd_kernel_common) $(FLOW_DIR)/eco.tcl $(A0_KERNEL_PNR)/9_final.odb $<,$(grd_kernel_backend_settings))
 
 $(B1_PNR)/9_final.odb: $(B1_PNR)/9_final.inputs
 	cd $(B1_PNR) && $(b1_pnr_env) PNR_CORNERS='$(REPAIR_CORNERS)' ECO_FROM=$(A0_KERNEL_PNR)/9_final.odb \
-	  ECO_PLAN=$(B1_PNR)/eco_plan.tcl PNR_STAGE=eco_b1 $(PNR) -exit $(FLOW_DIR)/run_stage.tcl > 9_final.log 2>&1 \
+	  ECO_PLAN=$(B1_PNR)/eco_plan.tcl PNR_STAGE=eco ECO_STEPPING=b1 $(PNR) -exit $(FLOW_DIR)/run_stage.tcl > 9_final.log 2>&1 \
 	  || { tail -30 9_final.log; echo "B1 ECO of grd_kernel failed, see $(B1_PNR)/9_final.log"; exit 1; }
 	@grep -E "^(eco|router|corner|worst slack)" $(B1_PNR)/9_final.log
 

@@ -1,7 +1,16 @@
-source $::env(FLOW_DIR)/common.tcl
-source $::env(FLOW_DIR)/checks.tcl
+# A top reads its partitions' views of the stepping, a partition the kit alone.
+if {$::env(LEVEL) eq "grd_top"} {
+  source $::env(FLOW_DIR)/common_top.tcl
+} else {
+  source $::env(FLOW_DIR)/common.tcl
+  source $::env(FLOW_DIR)/checks.tcl
+}
+set stepping $::env(ECO_STEPPING)
 
 read_db $::env(ECO_FROM)
+if {$::env(LEVEL) eq "grd_top" && $::env(PNR_TOP_SETTINGS) ne ""} {
+  source $::env(PNR_TOP_SETTINGS)
+}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -77,7 +86,7 @@ file delete $results/9_final_eco_paths.rpt
 global_route -start_incremental
 source $::env(ECO_PLAN)
 puts "eco: [dict size $touched] nets touched"
-set channel [open $results/8_b1_nets.txt w]
+set channel [open $results/8_${stepping}_nets.txt w]
 puts $channel [join [lsort [dict keys $touched]] \n]
 close $channel
 
@@ -89,26 +98,27 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-write_db $results/8_b1_rewire.odb
+write_db $results/8_${stepping}_rewire.odb
 global_route -end_incremental
-set stage_name 8_b1_route
-detailed_route -output_drc $results/8_b1_route_drc.rpt -bottom_routing_layer $routing_layer_min \
+set stage_name 8_${stepping}_route
+detailed_route -output_drc $results/8_${stepping}_route_drc.rpt -bottom_routing_layer $routing_layer_min \
   -top_routing_layer $routing_layer_max -verbose 1
 
-set channel [open $results/8_b1_route_drc.rpt]
+set channel [open $results/8_${stepping}_route_drc.rpt]
 set markers [regexp -all -line {^violation type:} [read $channel]]
 close $channel
-puts "router: $markers markers, see $results/8_b1_route_drc.rpt"
+puts "router: $markers markers, see $results/8_${stepping}_route_drc.rpt"
 if {$markers > 0} {
   fail "$markers router markers after the ECO"
 }
-check_antennas -report_file $results/8_b1_route_antenna.rpt
+check_antennas -report_file $results/8_${stepping}_route_antenna.rpt
 check_placement -verbose
 check_supplies
 
 # FINAL DATABASE
-# Fill and supplies come unchanged from A0, so the routed database is the final one.
-save_stage 8_b1_route
+# Fill and supplies come unchanged from the stepping before, so the routed database is the
+# final one.
+save_stage 8_${stepping}_route
 save_stage 9_final
 write_verilog $results/9_final.v
 
@@ -124,7 +134,7 @@ foreach corner $corners {
   }
 }
 
-# Paths through the nets that the spares now drive, the release of the tile overlap among them.
+# Paths through the nets that the spares now drive.
 foreach name $eco_report_nets {
   foreach corner $corners {
     report_checks -path_delay max -corner $corner -through [get_nets $name] -fields {slew cap fanout} -digits 1 \
