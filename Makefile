@@ -16,6 +16,8 @@ include flow/handoff.mk
 include flow/c0.mk
 include flow/d0.mk
 include flow/e0.mk
+include eco/e1.mk
+include flow/e1.mk
 
 BUILD ?= build
 PYTHON ?= python3
@@ -165,12 +167,15 @@ early: $(foreach level,$(LEVELS),early-$(level))
 SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
 # The folder that the configurations' build paths start from; a stepping's own build lies below it.
 SIGNOFF_BUILD ?= $(BUILD)
+# The slice's sign-off configuration, whose feed points are replaced; a stepping that keeps its
+# slice from another names that one's.
+IR_SLICE_CONFIG ?= signoff/grd_slice$(stepping_suffix).toml
 
 ir-slices:
 	@mkdir -p $(BUILD)/ir
 	@for instance in $(SLICE_INSTANCES); do \
 	  $(PYTHON) flow/partition_feed_points.py --top-def $(BUILD)/grd_top/pnr/9_final.def --instance $$instance \
-	    --partition-def $(BUILD)/grd_slice/pnr/9_final.def --config signoff/grd_slice$(stepping_suffix).toml \
+	    --partition-def $(BUILD)/grd_slice/pnr/9_final.def --config $(IR_SLICE_CONFIG) \
 	    --out $(BUILD)/ir/grd_slice_$$instance.toml || exit 1; \
 	done
 	@status=0; for instance in $(SLICE_INSTANCES); do \

@@ -101,6 +101,7 @@ def main():
     parser.add_argument("--models", required=True, help="Verilog cell models, for the output pins")
     parser.add_argument("--change", action="append", required=True,
                         help="NAME=PATTERN[,PATTERN]: the registers whose logic the change feeds")
+    parser.add_argument("--blackbox", nargs="*", default=[], help="hardened blocks of a top, which have no model")
     parser.add_argument("--max-gates", type=int, default=30)
     parser.add_argument("--max-flops", type=int, default=3)
     args = parser.parse_args()
@@ -111,7 +112,8 @@ def main():
         netlist = Netlist(path)
         netlist.cell_outputs = outputs
         netlist.index(outputs)
-        missing = {m for m, _ in netlist.instances.values() if m not in outputs and not m.startswith("fake")}
+        missing = {m for m, _ in netlist.instances.values()
+                   if m not in outputs and not m.startswith("fake") and m not in args.blackbox}
         if missing:
             raise SystemExit(f"eco count: no model for {', '.join(sorted(missing))}")
         netlists[key] = netlist

@@ -1,0 +1,3 @@
+# STEPPING E1
+# E0 respun in metal, timed by E0's constraints.
+source [file join [file dirname [info script]] grd_kernel_e0.sdc]
