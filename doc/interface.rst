@@ -356,7 +356,7 @@ and ignore writes.
    * - 0x00
      - ``ID``
      - RO
-     - 0x4752_4401.
+     - 0x4752_4401 in steppings A0 to E0, 0x4752_4402 in stepping E1.
    * - 0x01
      - ``CORE``
      - RO
@@ -364,11 +364,13 @@ and ignore writes.
    * - 0x40
      - ``CFG``
      - RW
-     - Bit 0 ``MODE``: 0 for 2D, 1 for 3D. Reset 0.
+     - Bit 0 ``MODE``: 0 for 2D, 1 for 3D. Reset 0. Bit 1 reads 0, and is
+       ``LATE_RELEASE`` in stepping E1.
    * - 0x41
      - ``STATUS``
      - RO, W1C
-     - Bit 0 ``FILL_LEN_ERR`` (sticky). Bit 1 reserved, reads 0. Bit 4
+     - Bit 0 ``FILL_LEN_ERR`` (sticky). Bit 1 reserved, reads 0 (``HALO``
+       from stepping B1 on). Bit 2 reads 0 (``SAT`` in stepping E1). Bit 4
        queue empty. Bit 5 buffer 0 full. Bit 6 buffer 1 full. Bit 7 a tile
        is being issued or drained. Writing 1 to a sticky bit clears it. A set
        and a clear in the same cycle leave the bit set.
@@ -477,3 +479,76 @@ cycles when the next tile is full and its first word waits in the queue.
 ``HALO`` follows the rules of the other sticky bit. The core reset clears
 it, the register port reset leaves it, and a set and a clear in the same
 cycle leave it set.
+
+Stepping E1
+-----------
+
+Stepping E1 is made from E0, which has B1's interface, by a metal-only
+change, and differs from E0 in three points only.
+
+- Late release: ``CFG`` bit 1 becomes ``LATE_RELEASE``, read and write. Like
+  every core register it is cleared by the core reset and kept by the
+  register port reset. At 0 the sequencer releases a buffer by B1's rule. At
+  1 it releases it by A0's rule, once the tile's last result has left the
+  block. This is the fallback for a chip whose fill neighbor does not approve
+  the early release of a buffer.
+- Saturation flag: ``STATUS`` bit 2 becomes ``SAT``, a sticky bit that is set
+  when one of the top's clamps changes a value. It is cleared by writing 1,
+  like ``FILL_LEN_ERR`` and ``HALO``.
+- Identity: ``ID`` reads 0x4752_4402.
+
+Latencies, results, result order and ``HALO`` are those of B1.
+
+The sequencer takes ``LATE_RELEASE`` as it stands in cycle T, in which it
+reads a tile-end word from the queue, and keeps that value until the tile's
+buffer is released, as it keeps the tile's mode. The next tile's first queue
+read may then come in the cycle given below, whatever the mode of the next
+tile, and the fill port may write the released buffer from the same cycle
+on. As in B1, the issue gap can be measured at the ports, and it is exactly
+the figure below when the next tile is full and its first word waits in the
+queue.
+
+.. list-table:: Next tile's first queue read
+   :header-rows: 1
+
+   * - ``LATE_RELEASE`` in cycle T
+     - After a 2D tile
+     - After a 3D tile
+   * - 0 (after the last bank read)
+     - T + 6
+     - T + 9
+   * - 1 (after the last result)
+     - T + 14
+     - T + 20
+
+A write to ``LATE_RELEASE`` that lands while a tile drains applies from the
+next tile-end word. It neither shortens nor lengthens the drain under way,
+so a release is never skipped. Seen from the register port, a write applies
+to a tile whose tile-end word is read after the write's ``reg_ack`` has
+risen. A write whose ``reg_req`` rises in cycle T - 1 or later does not
+apply to that tile, because its request passes a two-stage synchronizer into
+``clk`` before it reaches the core. A write in between may apply to the tile
+or not.
+
+``SAT`` watches the three clamps of the top (see Arithmetic): the slice sum
+``S[p]`` of every plane, and in 3D also each weighted plane
+``sat24(rnd(S[p] * wz_weight[p], 15))`` and the volume sum of the result.
+Each clamp counts only for its own valid value, that is ``S[p]`` and the
+weighted plane once for each plane of an issued sample and the volume sum
+once for each 3D result. A sum of the first planes of a sample beyond the
+24-bit range therefore does not set ``SAT`` when the volume sum is in range,
+and a 2D result never sets it through the volume sum. The weighted plane is
+clamped only for a plane sum of -8,388,608 with a z weight of -32,768. The
+slices' own clamps, of the column sum ``col[s]`` and of the y weighting
+``ps[s]``, are not seen by ``SAT``. It is set no later than eight cycles
+after the ``res_valid`` of the sample whose value was clamped.
+
+``SAT`` is held in the top beside the register crossing, and follows the
+rules of the other sticky bits. The core reset clears it, the register port
+reset leaves it, and a set and a clear in the same cycle leave it set. The
+top ORs it into bit 2 of a ``STATUS`` read one cycle after the kernel takes
+its own bits, so a read returns ``SAT`` as it stands one cycle after the
+cycle of the core access. The top clears ``SAT`` only once the kernel has
+answered the write, so a register port reset that meets a ``STATUS`` write
+can leave ``FILL_LEN_ERR`` and ``HALO`` cleared and ``SAT`` set. Each bit
+that the write clears is then either cleared or kept.

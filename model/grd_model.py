@@ -9,10 +9,14 @@ MODE_2D = 0
 MODE_3D = 1
 TILE_SIZE = (64, 16)
 LATENCY = (14, 20)
-STEPPINGS = ("a0", "b1")
+STEPPINGS = ("a0", "b1", "e1")
 # Cycles from the tile-end word's queue read to the next tile's first read, in the mode of
-# the tile that ends: after its last result in A0, after its last bank read in B1.
+# the tile that ends: after its last result in A0, after its last bank read in B1. E1 takes
+# A0's rule when CFG.LATE_RELEASE is set at the tile-end word, else B1's.
 RELEASE = {"a0": (14, 20), "b1": (6, 9)}
+IDENTITY = {"a0": 0x4752_4401, "b1": 0x4752_4401, "e1": 0x4752_4402}
+# The top's clamps, which E1's STATUS.SAT sees: slice sum, weighted plane and volume sum.
+TOP_CLAMPS = frozenset({"slice_high", "slice_low", "plane_high", "plane_low", "sum_high", "sum_low"})
 TILE_BEATS = 1024
 LANES = 4
 TAPS = 4
@@ -227,6 +231,9 @@ class Engine:
         self.strict = strict
         self.stepping = stepping
         self.halo = False
+        self.late_release = False
+        self.saturation = False
+        self.release_delays = []
         self.tables = WeightTables()
         self.mode = MODE_2D
         self.buffers = [[0] * TILE_POINTS, [0] * TILE_POINTS]
@@ -245,11 +252,30 @@ class Engine:
     def write_mode(self, mode):
         self.mode = mode & 1
 
+    # CFG bit 1 exists in E1 only and reads 0 before.
+    def write_cfg(self, value):
+        self.write_mode(value)
+        self.late_release = self.stepping == "e1" and bool(value & 2)
+
+    def read_cfg(self):
+        return self.mode | int(self.late_release) << 1
+
+    @property
+    def identity(self):
+        return IDENTITY[self.stepping]
+
     def clear_halo(self):
         self.halo = False
 
-    def release_delay(self, mode):
-        return RELEASE[self.stepping][mode]
+    def clear_saturation(self):
+        self.saturation = False
+
+    def release_delay(self, mode, late_release=None):
+        if self.stepping != "e1":
+            return RELEASE[self.stepping][mode]
+        if late_release is None:
+            late_release = self.late_release
+        return RELEASE["a0" if late_release else "b1"][mode]
 
     def fill(self, data, last):
         # Beats past beat 1023 belong to the tile that already closed, so they are
@@ -294,12 +320,17 @@ class Engine:
     def issue(self):
         while self.pending and self.pending[0][0] < len(self.tiles):
             tile_index, word = self.pending.popleft()
+            # The drain that a tile-end word starts keeps the release rule of its read.
+            if (word >> 48) & TILE_END:
+                self.release_delays.append(self.release_delay(self.tiles[tile_index].mode))
             if (word >> 48) & NO_SAMPLE:
                 continue
             result = interpolate(self.tables, self.tiles[tile_index], word, self.strict)
             # B1 sets HALO for an issued sample whose window leaves the tile (z only in 3D).
-            if self.stepping == "b1" and any(result.out_of_tile):
+            if self.stepping != "a0" and any(result.out_of_tile):
                 self.halo = True
+            if self.stepping == "e1" and result.clamps & TOP_CLAMPS:
+                self.saturation = True
             self.results.append(result)
 
     def finish(self):
@@ -343,7 +374,7 @@ def run_records(records, strict=False, stepping="a0"):
 
     for op, arg, data in records:
         if op == OP_MODE:
-            engine.write_mode(arg & 1)
+            engine.write_cfg(arg)
         elif op == OP_FILL:
             engine.fill(data & ((1 << 128) - 1), bool(arg & 1))
         elif op == OP_SAMPLE:
@@ -374,8 +405,10 @@ def main():
         print(f"{number:5d} {result.word:016x} tile {result.tile} buffer {result.buffer} "
               f"{'3D' if result.mode else '2D'} latency {result.latency} out {flags}")
     summary = f"results {len(engine.results)} tiles {len(engine.tiles)} fill_len_err {int(engine.fill_length_error)}"
-    if options.stepping == "b1":
+    if options.stepping != "a0":
         summary += f" halo {int(engine.halo)}"
+    if options.stepping == "e1":
+        summary += f" sat {int(engine.saturation)}"
     print(summary)
 
     if options.expected:

@@ -491,5 +491,143 @@ class SteppingTest(unittest.TestCase):
             model.Engine(stepping="c0")
 
 
+# STEPPING E1
+class SteppingE1Test(unittest.TestCase):
+    # Windows start at 0 on every axis. The z weights come from y/z row 5, the y weights
+    # from row 0.
+    def run_sample(self, x_taps, y_taps, point, mode=MODE_2D, z_taps=(0, 0, 0, 0), stepping="e1"):
+        engine = make_engine(x_taps, y_taps)
+        engine.stepping = stepping
+        engine.write_table(model.YZ_TABLE, 5, table_row(list(z_taps)))
+        engine.write_mode(mode)
+        fill_tile(engine, mode, point)
+        engine.sample(sample_word(coordinate(1), coordinate(1), coordinate(1, 5 << 4)))
+        return engine, engine.finish()[0]
+
+    def test_release_by_late_release(self):
+        engine = model.Engine(stepping="e1")
+        self.assertEqual([engine.release_delay(mode) for mode in (MODE_2D, MODE_3D)], [6, 9])
+        engine.write_cfg(2)
+        self.assertEqual([engine.release_delay(mode) for mode in (MODE_2D, MODE_3D)], [14, 20])
+        self.assertEqual((engine.mode, engine.read_cfg()), (MODE_2D, 2))
+        engine.write_cfg(0xFFFFFFFD)
+        self.assertEqual((engine.mode, engine.read_cfg()), (MODE_3D, 1))
+
+    def test_late_release_in_earlier_steppings(self):
+        for stepping, delays in (("a0", [14, 20]), ("b1", [6, 9])):
+            engine = model.Engine(stepping=stepping)
+            engine.write_cfg(3)
+            self.assertEqual(engine.read_cfg(), 1)
+            self.assertEqual([engine.release_delay(mode) for mode in (MODE_2D, MODE_3D)], delays)
+
+    def test_late_release_taken_at_tile_end(self):
+        # A write after a tile-end word applies from the next one, in the mode of the tile that ends.
+        engine = make_engine([8192] * 4, [8192] * 4)
+        engine.stepping = "e1"
+        fill_tile(engine, MODE_2D, uniform)
+        engine.write_mode(MODE_3D)
+        fill_tile(engine, MODE_3D, uniform)
+        engine.sample(sample_word(coordinate(5), coordinate(5), tag=TILE_END))
+        engine.write_cfg(3)
+        engine.sample(sample_word(coordinate(5), coordinate(5), coordinate(5)))
+        engine.write_cfg(1)
+        engine.sample(sample_word(coordinate(5), coordinate(5), coordinate(5), TILE_END))
+        engine.write_cfg(2)
+        fill_tile(engine, MODE_2D, uniform)
+        engine.sample(sample_word(0, 0, 0, TILE_END | NO_SAMPLE))
+        engine.finish()
+        self.assertEqual(engine.release_delays, [6, 9, 14])
+
+    def test_slice_sum_2d(self):
+        # columns 4,194,176 and products 4,194,048 fit, their sum does not
+        engine, result = self.run_sample([8192] * 4, [32767] * 4, lambda x, y, z: (32767, 0))
+        self.assertEqual(result.clamps, {"slice_high"})
+        self.assertTrue(engine.saturation)
+        engine, result = self.run_sample([8192] * 4, [32767] * 4, lambda x, y, z: (0, -32768))
+        self.assertEqual(result.clamps, {"slice_low"})
+        self.assertTrue(engine.saturation)
+
+    def test_slice_sum_of_each_plane(self):
+        for plane in range(4):
+            point = lambda x, y, z: (32767 if z == plane else 100, 0)
+            engine, result = self.run_sample([8192] * 4, [32767] * 4, point, MODE_3D, [8192] * 4)
+            self.assertEqual(result.clamps, {"slice_high"}, plane)
+            self.assertTrue(engine.saturation)
+
+    def test_weighted_plane_alone(self):
+        # four products of -2,097,152 give a plane sum of exactly -8,388,608 without a clamp
+        point = lambda x, y, z: (-32768 if z == 0 else 0, 0)
+        engine, result = self.run_sample([8192] * 4, [16384] * 4, point, MODE_3D, [-32768, 0, 0, 0])
+        self.assertEqual(result.clamps, {"plane_high"})
+        self.assertEqual((result.i, result.q), (8388607, 0))
+        self.assertTrue(engine.saturation)
+
+    def test_volume_alone(self):
+        # plane sums of 8,000,000, weighted 7,999,756 each
+        for value, name in ((31250, "sum_high"), (-31250, "sum_low")):
+            engine, result = self.run_sample([8192] * 4, [16384] * 4, lambda x, y, z: (value, 0), MODE_3D,
+                                             [32767] * 4)
+            self.assertEqual(result.clamps, {name})
+            self.assertTrue(engine.saturation)
+
+    def test_partial_plane_sum_overflow(self):
+        # weighted planes of 7,999,756, 7,999,756, -8,000,000 and -8,000,000
+        engine, result = self.run_sample([8192] * 4, [16384] * 4, lambda x, y, z: (31250, 0), MODE_3D,
+                                         [32767, 32767, -32768, -32768])
+        self.assertEqual(result.clamps, frozenset())
+        self.assertEqual(result.i, -488)
+        self.assertFalse(engine.saturation)
+
+    def test_slice_clamps_not_seen(self):
+        # column 16,776,192 clamps, one y weight of 0.5 leaves 4,194,304
+        engine, result = self.run_sample([32767] * 4, [0, 16384, 0, 0], lambda x, y, z: (32767, 0))
+        self.assertEqual(result.clamps, {"column_high"})
+        self.assertEqual(result.i, 4194304)
+        self.assertFalse(engine.saturation)
+        # column -8,388,608 times -32,768 clamps in the y weighting
+        engine, result = self.run_sample([32767] * 4, [0, -32768, 0, 0], lambda x, y, z: (-32768, 0))
+        self.assertEqual(result.clamps, {"column_low", "product_high"})
+        self.assertFalse(engine.saturation)
+
+    def test_saturation_sticky_and_clear(self):
+        engine, result = self.run_sample([8192] * 4, [32767] * 4, lambda x, y, z: (32767, 0))
+        fill_tile(engine, MODE_2D, lambda x, y, z: (1, 1))
+        engine.sample(sample_word(coordinate(5), coordinate(5), tag=TILE_END))
+        self.assertTrue(engine.saturation)
+        engine.clear_saturation()
+        self.assertFalse(engine.saturation)
+
+    def test_saturation_in_earlier_steppings(self):
+        for stepping in ("a0", "b1"):
+            engine, result = self.run_sample([8192] * 4, [32767] * 4, lambda x, y, z: (32767, 0),
+                                             stepping=stepping)
+            self.assertIn("slice_high", result.clamps)
+            self.assertFalse(engine.saturation)
+
+    def test_identity(self):
+        self.assertEqual([model.Engine(stepping=stepping).identity for stepping in model.STEPPINGS],
+                         [0x4752_4401, 0x4752_4401, 0x4752_4402])
+
+    def test_results_and_halo_as_b1(self):
+        words = [sample_word(coordinate(x), coordinate(y), tag=n) for n, (x, y) in enumerate(((0, 63), (5, 9), (62, 1)))]
+        outcomes = []
+        for stepping in model.STEPPINGS:
+            engine = make_engine([32767] * 4, [(32767, 32767, 32767)] * 4)
+            engine.stepping = stepping
+            fill_tile(engine, MODE_2D, lambda x, y, z: (32767, -32768))
+            for word in words:
+                engine.sample(word)
+            outcomes.append(([(result.word, result.latency) for result in engine.finish()], engine.halo))
+        self.assertEqual(outcomes[0][0], outcomes[2][0])
+        self.assertEqual(outcomes[1], outcomes[2])
+
+    def test_case_files_as_b1(self):
+        cases = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+        for name in ("model_mode_mix", "model_saturation"):
+            results = [[result.word for result in model.run_file(cases / f"{name}.stim.hex", stepping=stepping).results]
+                       for stepping in ("b1", "e1")]
+            self.assertEqual(results[0], results[1], name)
+
+
 if __name__ == "__main__":
     unittest.main()
