@@ -197,6 +197,10 @@ BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 bench:
 	$(SIGNOFF) run signoff/grd_top.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/grd_top.bench
 
+# The E1 bench on the E1 RTL; its mutants run in the E1 sign-off.
+bench-e1: e1-rtl
+	$(SIGNOFF) run signoff/grd_top_e1.toml --only lock,design,bench --out $(BUILD)/signoff/grd_top_e1.bench
+
 # WHOLE SIGN-OFF
 # Every level rebuilt to GDS, the sign-off command on each configuration, then the project's
 # own checks; one line a level and a check in build/signoff/summary.txt.
@@ -240,7 +244,7 @@ signoff:
 # The layout provides the slice's flow through global placement and the floorplan check.
 CI_LAYOUT ?= ci-layout
 
-CI_STEPS := tools bench synth $(CI_LAYOUT) checks-ci eq-grd_slice early
+CI_STEPS := tools bench bench-e1 synth $(CI_LAYOUT) checks-ci eq-grd_slice early
 
 # Every step runs even after one fails, so that a run shows all that is broken.
 ci:
@@ -250,5 +254,5 @@ ci:
 	  else echo "ci: $$step failed"; failed=$$((failed + 1)); fi; \
 	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: synth eq-grd_slice eq-routed early ir-slices bench signoff ci FORCE
+.PHONY: synth eq-grd_slice eq-routed early ir-slices bench bench-e1 signoff ci FORCE
 FORCE:
