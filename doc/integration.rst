@@ -335,6 +335,32 @@ power.
   slice 29.2 mW, the kernel 18.3 mW and the top's own logic the rest. The
   figures rest on the SRAMs' typical-only views and are estimates.
 
+Stepping E1
+-----------
+
+E1 is E0 respun in metal. Its outline, pins, feed points, M7 bands, clock pin
+delays and power are E0's, and only the registers change for the chip.
+
+- ``CFG`` bit 1 ``LATE_RELEASE`` (read/write, 0 after the core reset) holds
+  each tile buffer until the tile's last result has left the block, as in A0
+  (issue gaps of 14 and 20 cycles in place of 6 and 9). It is the fallback
+  for a chip whose fill neighbor does not approve the early release: such a
+  chip sets the bit once after the core reset, before the first tile. At 0,
+  E1 behaves as E0.
+- ``STATUS`` bit 2 ``SAT`` reports that one of the top's clamps changed a
+  result since it was last cleared. Writing 1 clears it, the core reset
+  clears it, the register port reset leaves it. The slices' own clamps (the
+  column sum and the y weighting) are not seen.
+- ``ID`` reads 0x4752_4402 (0x4752_4401 in A0 to E0), so software can tell
+  the steppings apart.
+- The kernel's timing views are E1's own, written from the E1 kernel; its
+  abstract and its clock latency from the pin (135.2 ps) are E0's. The top's
+  views and netlist are E1's; its LEF and GDS outline are E0's.
+
+Software that reads ``STATUS`` must mask bit 2 on E0 (it reads 0 there) and
+may test it on E1. The interface's section on E1 gives the exact timing of
+each bit.
+
 Hand-off views
 --------------
 
@@ -437,6 +463,10 @@ The map has one row for each spare cell, the tie cells included.
      - ``yes`` where a pin that A0 tied to ``spare_<set>_low`` or left open
        is wired to another net, and those nets. A tie cell is used where its
        net reaches a cell outside its own set
+   * - ``change``
+     - E1 only: the change of E1's ECO plan that wired the spare, empty for a
+       free one. The map is not written where a used spare has no change or a
+       free one has
 
 Every spare of A0 must keep its type and place in B1, or the map is not
 written. C0 and D0 place spares of their own, so each map is taken against its own
@@ -494,6 +524,9 @@ What integration must do
 - Take E0 on D0's terms in a slot of its own outline, with ``make
   check-e0-pins`` passing on its delivered LEF, the chip's M8 grid on its own
   feed points and its west edge on the 24 um band grid (see Derivative E0).
+- Take E1 in E0's slot, on E0's terms for the pins and the grid; set
+  ``CFG.LATE_RELEASE`` where the fill neighbor has not approved early
+  release (see Stepping E1).
 - Leave the partitions' clock pins alone. Each has delay buffers in front of
   it in the top's netlist, set by the top's clock tree so that partition and
   top registers line up within the 30 ps crossing skew. Flat timing must read

@@ -835,6 +835,46 @@ channels of at most 12 um. A0 to D0 stay as released.
   eighth after global placement, so its spares take 2.5% of the cells there
   (2.2% in the partitions and in A0 to D0) to stay above 2% once routed.
 
+
+Stepping E1
+-----------
+
+E1 is E0 respun in metal after its first tape-out. It adds three things that
+software and chip integration need, by rewiring E0's spare cells only: layers
+through M1, placement and the clock tree of every level stay E0's, as do the
+period, outline, pins, limits and power goals. A0 to E0 stay as released.
+
+- Late release (kernel): ``CFG`` bit 1 ``LATE_RELEASE``. At 0 the sequencer
+  releases a buffer by B1's rule (issue gap 6 or 9 cycles), at 1 by A0's (14
+  or 20), for a chip whose fill neighbor does not approve early release. The
+  drain keeps the bit's value from the cycle that reads the tile-end word, so
+  a write during a drain counts from the next tile. Two flops (the bit and the
+  drain's copy) and 27 gates: the copy's hold multiplexer, the write and read
+  decodes of ``CFG`` from the decodes that E0 already has, and the compare of
+  A0's drain lengths beside B1's.
+- Saturation flag (top): ``STATUS`` bit 2 ``SAT``, sticky, set when one of the
+  top's clamps changes a valid value. The taps are the slice sum's two
+  selects, the weighted plane's and the volume's, each qualified by its own
+  valid and the core reset. E0 placed the slice sum's I and Q adders 120 um
+  apart on the spine, and both select late in the cycle, so the Q sum's tap
+  and the z stage's taps are registered by the Q adder and that register is
+  ORed with the I sum's tap into a second one by the I adder. Its output
+  crosses the spine to the sticky flop, which sits by the register crossing
+  with the ``STATUS`` decode, its clear (on the kernel's answer to a write of
+  1) and the OR into the read data. Three flops and 29 gates, three of them
+  spare inverters that repeat the two spine crossings.
+- Revision (top, ``reg_clk`` side): ``ID`` reads 0x4752_4402. Four gates on
+  the port's read data bits 0 and 1, from the decode of ``ID`` that E0 has.
+
+Each change is an RTL patch on E0's RTL (``eco/``), and the bench's E1 tests
+are a patch on a copy of the bench. The layout is a scripted ECO on E0's
+routed kernel and top: the planner finds the nets of the changed logic by
+their function, maps the new logic onto spares and takes the nearest free
+spare for each gate, then the router rewires only the touched nets. The
+slice is E0's, file for file, and the E1 top is timed through the E1
+kernel's views. The flat design was kept to the slice sum's timing by three
+planning attempts, recorded with their paths in the E1 layout record.
+
 Main sizes and margins
 ----------------------
 

@@ -4,7 +4,7 @@
 # rebuild: build the layouts, the B1 kernel, C0, D0 and E0 first.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/logs
-HANDOFF_STEPPINGS := a0 b1 c0 d0 e0
+HANDOFF_STEPPINGS := a0 b1 c0 d0 e0 e1
 HANDOFF_LEVELS := grd_slice grd_kernel grd_top
 HANDOFF_PARTITIONS := grd_kernel grd_slice
 HANDOFF_CORNERS := ss tt ff
@@ -20,17 +20,21 @@ C0_DIR := $(BUILD)/c0
 D0_DIR := $(BUILD)/d0
 E0_DIR := $(BUILD)/e0
 is_b1_kernel = $(and $(filter b1,$(1)),$(filter grd_kernel,$(2)))
-stepping_build = $(if $(filter c0,$(1)),$(C0_DIR),$(if $(filter d0,$(1)),$(D0_DIR),$(if $(filter e0,$(1)),$(E0_DIR),$(BUILD))))
+E1_DIR := $(BUILD)/e1
+stepping_build = $(if $(filter c0,$(1)),$(C0_DIR),$(if $(filter d0,$(1)),$(D0_DIR),$(if $(filter e0,$(1)),$(E0_DIR),$(if $(filter e1,$(1)),$(E1_DIR),$(BUILD)))))
 handoff_layout = $(if $(call is_b1_kernel,$(1),$(2)),$(B1_DIR)/grd_kernel/pnr,$(call stepping_build,$(1))/$(2)/pnr)
 handoff_views = $(if $(call is_b1_kernel,$(1),$(2)),$(B1_DIR)/grd_kernel/views,$(call stepping_build,$(1))/$(2)/views)
 handoff_gds = $(if $(and $(filter b1,$(1)),$(filter-out grd_slice,$(2))),$(B1_DIR)/$(2)/pnr/9_final.gds,$(call stepping_build,$(1))/$(2)/pnr/9_final.gds)
-# A metal-only stepping maps its spares against A0's layout. C0, D0 and E0 place spares of their
-# own, so each map is taken against the stepping's own DEF and floorplan and shows none used.
-handoff_reference = $(call stepping_build,$(1))/$(2)/pnr
+# A metal-only stepping maps its spares against the layout it was made from: B1 against A0's,
+# E1 against E0's, with each used spare under the change of E1's ECO plan. C0, D0 and E0 place
+# spares of their own, so each map is taken against the stepping's own DEF and floorplan and
+# shows none used.
+handoff_reference = $(if $(filter e1,$(1)),$(E0_DIR),$(call stepping_build,$(1)))/$(2)/pnr
+handoff_plan = $(if $(and $(filter e1,$(1)),$(filter-out grd_slice,$(2))),--plan $(E1_DIR)/$(2)/pnr/eco_plan.json)
 partition_views = $(foreach p,$(HANDOFF_PARTITIONS),$(call handoff_views,$(1),$(p))/$(p).lef \
   $(foreach c,$(HANDOFF_CORNERS),$(call handoff_views,$(1),$(p))/$(p)_$(c).lib))
 upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
-mode_sdc = $(ROOT_DIR)/constraints/$(1)$(if $(filter shift,$(2)),.shift,$(if $(filter c0 d0 e0,$(3)),_$(3))).sdc \
+mode_sdc = $(ROOT_DIR)/constraints/$(1)$(if $(filter shift,$(2)),.shift,$(if $(filter c0 d0 e0 e1,$(3)),_$(3))).sdc \
   $(ROOT_DIR)/constraints/$(2).sdc
 
 # A missing source is a failure that names what to build.
@@ -39,6 +43,7 @@ handoff_require = for file in $(1); do test -s $$file && continue; \
   $(C0_DIR)/*) echo "C0 not built: $$file is missing";; \
   $(D0_DIR)/*) echo "D0 not built: $$file is missing";; \
   $(E0_DIR)/*) echo "E0 not built: $$file is missing";; \
+  $(E1_DIR)/*) echo "E1 not built: $$file is missing";; \
   *) echo "hand-off: $$file is missing";; esac; exit 1; done
 
 # A GDS must have been merged from the DEF that the hand-off reads: the merge records the digest
@@ -112,7 +117,8 @@ $(HANDOFF)/$(1)/$(2).v: $$($(1)_$(2)_stamp)
 
 $(HANDOFF)/$(1)/$(2)_spares.csv: $$($(1)_$(2)_stamp)
 	$(PYTHON) $(FLOW_DIR)/spare_map.py --def $(call handoff_layout,$(1),$(2))/9_final.def \
-	  --a0-def $(call handoff_reference,$(1),$(2))/9_final.def --floorplan $(call handoff_reference,$(1),$(2))/floorplan.json --out $$@
+	  --a0-def $(call handoff_reference,$(1),$(2))/9_final.def --floorplan $(call handoff_reference,$(1),$(2))/floorplan.json \
+	  $(call handoff_plan,$(1),$(2)) --out $$@
 
 $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(c).spef) &: $$($(1)_$(2)_stamp)
 	$$(call handoff_session,$(1),$(2),SS,parasitics,func,$(2)_parasitics)

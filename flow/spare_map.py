@@ -14,6 +14,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the stepping")
 parser.add_argument("--a0-def", required=True, help="routed DEF of A0, the same file for A0 itself")
 parser.add_argument("--floorplan", required=True, help="the level's floorplan.json, for its core or spine")
+parser.add_argument("--plan", help="ECO plan of a metal-only stepping, which names the change of each spare it wires")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -106,6 +107,13 @@ def window(x, y):
                                 min(x0 + (column + 1) * WINDOW, x1), min(y0 + (row + 1) * WINDOW, y1)]
 
 
+# CHANGES
+owner = {}
+if args.plan:
+    for change in json.load(open(args.plan))["changes"]:
+        for spare in [edit["spare"] for edit in change["edits"]] + change.get("flops", []):
+            owner[spare] = change["name"]
+
 # MAP
 rows = []
 for name, (master, x, y) in sorted(cells.items(), key=lambda item: (int(SPARE.match(item[0]).group(1)), item[0])):
@@ -115,6 +123,11 @@ for name, (master, x, y) in sorted(cells.items(), key=lambda item: (int(SPARE.ma
     rows.append({"instance": name, "set": index, "role": role, "master": master, "x_um": f"{x:.3f}", "y_um": f"{y:.3f}",
                  "window": label, "window_box_um": " ".join(f"{v:.3f}" for v in box),
                  "used": "yes" if nets else "no", "nets": " ".join(sorted(nets))})
+    if args.plan:
+        rows[-1]["change"] = owner.get(name, "")
+        if bool(rows[-1]["change"]) != bool(nets):
+            sys.exit(f"spare map: {name} is {'used' if nets else 'free'} but the plan "
+                     f"{'gives it to ' + rows[-1]['change'] if rows[-1]['change'] else 'does not name it'}")
 with open(args.out, "w", newline="") as out:
     writer = csv.DictWriter(out, fieldnames=list(rows[0]))
     writer.writeheader()
@@ -126,3 +139,6 @@ used = Counter(row["master"] for row in rows if row["used"] == "yes")
 print(f"{plan['level']}: {len(rows)} spare cells in {len(sets)} sets over {len(windows)} "
       f"{'spine segments' if spine else 'windows'}, {sum(used.values())} used"
       + (": " + ", ".join(f"{count} {master}" for master, count in sorted(used.items())) if used else ""))
+for change in sorted({row["change"] for row in rows if row.get("change")}):
+    print(f"  {change}: " + ", ".join(f"{count} {master}" for master, count in
+                                     sorted(Counter(row["master"] for row in rows if row.get("change") == change).items())))
