@@ -418,5 +418,82 @@ front. The plan was fixed for each before E0 was laid out.
      - signoff's placement check (pins) on grd_kernel_e0 and grd_top_e0,
        and ``make check-e0-pins``
 
+Stepping E1 review
+------------------
+
+The E1 plan (Smithsonite-GRD architecture, section "Stepping E1: metal-only
+respin of E0") was read by one reviewer who had no part in it, against the
+requirements, the plan and the released RTL of the sequencer, the core
+registers, the register crossing, the top's sums and clamps, the B1 patches
+and the spare and ECO scripts. The four findings keep the review's numbers
+with an E in front. The plan was fixed for each before E1 was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 26 8 24 24
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E28
+     - The ``SAT`` clear crosses the spine in one cycle
+     - With the sticky flop at the slice sum and the decode at the register
+       crossing, a ``STATUS`` write needs a nine-input decode, about 300 um
+       of wire that x1 spares drive only through repeaters, and the sticky
+       gates in one cycle: about 950 ps against 864 ps. The repeaters were
+       not in the gate estimate.
+     - serious
+     - the sticky flop, its clear and the read OR sit at the west end with
+       the decode; only registered taps cross the spine, flop to flop, and
+       the repeaters count against the 30 gates. In the layout the third
+       flop registers the Q sum's and the z stage's taps by the Q adder, the
+       second ORs in the I sum's by the I adder, and three spare inverters
+       repeat the two crossings
+     - signoff's slack check on grd_top_e1 (setup at SS) and ``make
+       check-eco-e1`` (29 gates and 3 flops)
+   * - E29
+     - The planned ``SAT`` tests miss a wrongly qualified tap
+     - A volume tap qualified by a plane's valid sets ``SAT`` for weighted
+       planes of +8,000,000, +8,000,000, -8,000,000 and -8,000,000 with
+       nothing clamped; one qualified by ``tag_valid`` alone sets it on a
+       clean 2D tile after a 3D tile whose last volume clamped; a missing
+       weighted-plane tap passes because a clamped slice sum usually comes
+       first. Equivalence proves the netlist equal to the patch, not the
+       patch right.
+     - serious
+     - each tap is qualified by its own value's valid (the volume by a 3D
+       result's ``tag_valid``), and the bench adds all three cases, the
+       weighted plane's from four partial sums of -2,097,152, each followed
+       by a ``STATUS`` read
+     - the E1 bench's ``saturation`` test on the E1 RTL (signoff's bench
+       check on grd_top_e1 and grd_kernel_e1) and on the routed netlists
+       (their gatesim check); each planted fault fails it
+   * - E30
+     - A register port reset can half-perform a ``STATUS`` write, and
+       ``SAT`` is read a cycle late
+     - The kernel performs a write of 0x5 and clears ``FILL_LEN_ERR``; the
+       register port reset clears the request at the end of that cycle, so
+       the top never sees the answer and ``SAT`` stays set. The top also ORs
+       ``SAT`` in one cycle after the kernel samples its own bits.
+     - minor
+     - the specification states both
+     - the interface's Stepping E1 section, and the E1 bench's ``e1_resets``
+       test (a register port reset meeting a ``STATUS`` write in flight)
+   * - E31
+     - A second slice clamp is invisible to ``SAT``
+     - With four x weights and four points of 32,767 the column sum clamps
+       inside the slice, and a y weight of 16,384 leaves every later sum
+       unclamped, so ``SAT`` stays 0 where a bench written from "the y
+       weighting is not seen" expects 1.
+     - minor
+     - the specification names both slice clamps (column sum and y
+       weighting) as not seen
+     - the interface's Stepping E1 section, and the E1 bench's
+       ``saturation`` test (column sum clamps in 2D and 3D with ``SAT``
+       clear)
+
 Later work that changes the architecture is reviewed in the same way before
 it lands, and its findings are added to these tables.

@@ -4,7 +4,7 @@
 # patch too, applied to a copy of tb/, so that tb/ stays as the specification locked it.
 E1_PATCHES := $(ECO_DIR)/e1_late_release.patch $(ECO_DIR)/e1_saturation_flag.patch $(ECO_DIR)/e1_revision.patch
 E1_BENCH_PATCHES := $(wildcard $(ECO_DIR)/e1_bench*.patch)
-E1_FAULT_PATCHES := $(wildcard tests/cases/fault_*.patch)
+E1_FAULT_PATCHES := $(wildcard tests/cases/fault_*.patch) $(wildcard $(ECO_DIR)/e1_fault_*.patch)
 E1_BUILD = $(abspath $(BUILD))/e1
 E1_RTL = $(E1_BUILD)/rtl
 E1_TB = $(E1_BUILD)/tb

@@ -281,7 +281,7 @@ fails = "bench:run/test=resets,seed=1"
 # The crossing's core half cleared by the core reset, which drops its acknowledge under a waiting
 # request (Smithsonite-GRD design review, row 5).
 [[fault]]
-patch = "$build/e1/faults/fault_crossing_core_reset.patch"
+patch = "$build/e1/faults/e1_fault_crossing_core_reset.patch"
 command = "make check-crossing STEPPING=e1 SIM_THREADS=1"
 says = "crossing check FAILED"
 
@@ -291,3 +291,20 @@ says = "crossing check FAILED"
 patch = "$build/e1/faults/fault_register_reset_edge.patch"
 command = "make check-reset-assert STEPPING=e1"
 says = "reset assertion check FAILED"
+
+# The volume clamp counted without a result's tag_valid, so the partial sums that the z stage's
+# register holds between results set SAT (Smithsonite-GRD design review, row E29).
+[[fault]]
+patch = "$build/e1/faults/e1_fault_volume_tap_unqualified.patch"
+fails = "bench:run/test=halo,saturation,e1_resets"
+
+# The volume clamp counted for a 2D result too, after a 3D result whose volume clamped
+# (Smithsonite-GRD design review, row E29).
+[[fault]]
+patch = "$build/e1/faults/e1_fault_volume_tap_2d.patch"
+fails = "bench:run/test=halo,saturation,e1_resets"
+
+# The weighted plane's clamp not tapped (Smithsonite-GRD design review, row E29).
+[[fault]]
+patch = "$build/e1/faults/e1_fault_weighted_tap_missing.patch"
+fails = "bench:run/test=halo,saturation,e1_resets"
