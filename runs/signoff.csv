@@ -110,6 +110,29 @@ grd_kernel_e0,setup_slack_ns,0.041931
 grd_kernel_e0,synth_cells,9299
 grd_kernel_e0,timed_endpoints,10054
 grd_kernel_e0,wire_length_um,99542.3
+grd_kernel_e1,bench_cycles,9314
+grd_kernel_e1,bench_issue_gap_2d_max,6
+grd_kernel_e1,bench_issue_gap_2d_min,6
+grd_kernel_e1,bench_issue_gap_3d_max,9
+grd_kernel_e1,bench_issue_gap_3d_min,9
+grd_kernel_e1,bench_latency_2d_max,14
+grd_kernel_e1,bench_latency_2d_min,14
+grd_kernel_e1,bench_latency_3d_max,20
+grd_kernel_e1,bench_latency_3d_min,20
+grd_kernel_e1,bench_samples_per_cycle_2d,1
+grd_kernel_e1,bench_samples_per_cycle_3d,0.25
+grd_kernel_e1,cell_area_um2,1725.88
+grd_kernel_e1,core_area_um2,7928.55
+grd_kernel_e1,die_area_um2,8123.57
+grd_kernel_e1,excepted_endpoints,0
+grd_kernel_e1,exceptions,2
+grd_kernel_e1,hold_slack_ns,0.004511
+grd_kernel_e1,period_ns,0.892
+grd_kernel_e1,power_mw,18.3431
+grd_kernel_e1,setup_slack_ns,0.041932
+grd_kernel_e1,synth_cells,9297
+grd_kernel_e1,timed_endpoints,10058
+grd_kernel_e1,wire_length_um,99744.2
 grd_slice,bench_cycles,9120
 grd_slice,bench_latency_2d_max,14
 grd_slice,bench_latency_2d_min,14
