@@ -206,7 +206,7 @@ bench-e1: e1-rtl
 # own checks; one line a level and a check in build/signoff/summary.txt.
 SIGNOFF_THREADS ?= 3
 SIGNOFF_TOP_THREADS ?= 5
-# Lanes of own checks that run at once beside the five tops' runs. A top's run averaged under two
+# Lanes of own checks that run at once beside the tops' runs. A top's run averaged under two
 # cores at -j 5 (grd_top_e0, 109 CPU minutes in 59 min). An own check averages one to three, runs
 # four threads at most (the gating check six proofs at once, for a minute) and peaked at 0.4 to
 # 1.2 GB where measured. Three lanes bring the 15 cores to about full, and a fourth would overload them.
@@ -214,13 +214,14 @@ SIGNOFF_CHECK_JOBS ?= 3
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITIONS := grd_slice grd_kernel
 SIGNOFF_PARTITION_CONFIGS := grd_slice grd_kernel grd_kernel_b1 grd_slice_c0 grd_kernel_c0 grd_slice_d0 grd_kernel_d0 \
-  grd_slice_e0 grd_kernel_e0
-SIGNOFF_TOP_CONFIGS := grd_top grd_top_b1 grd_top_c0 grd_top_d0 grd_top_e0
+  grd_slice_e0 grd_kernel_e0 grd_kernel_e1
+SIGNOFF_TOP_CONFIGS := grd_top grd_top_b1 grd_top_c0 grd_top_d0 grd_top_e0 grd_top_e1
 # Stepping B1: the kernel's ECO starts from A0's routed kernel, the top's GDS from A0's top.
 # Steppings C0, D0 and E0 are laid out anew at every level, each in its own build folder; their
-# tops take the pins of A0's top floorplan, E0's in their order in its own outline.
+# tops take the pins of A0's top floorplan, E0's in their order in its own outline. E1 is an ECO
+# on E0's routed kernel and top, made once E0's layout stands.
 SIGNOFF_PARTITION_STEPPING_BUILDS := b1-rtl eco-b1 c0-partitions d0-partitions e0-partitions
-SIGNOFF_TOP_STEPPING_BUILDS := gds-b1-top c0-layout d0-layout e0-layout
+SIGNOFF_TOP_STEPPING_BUILDS := gds-b1-top c0-layout d0-layout e0-layout e1-layout
 SIGNOFF_LEVEL_CHECKS := checks flat-timing ir-slices $(foreach level,$(LEVELS),check-routed-$(level)) \
   $(foreach level,$(LEVELS),check-floorplan-$(level))
 SIGNOFF_OWN_CHECKS := $(SIGNOFF_LEVEL_CHECKS) eq-b1 check-eco-b1 check-eco-b1-selftest \
@@ -228,7 +229,8 @@ SIGNOFF_OWN_CHECKS := $(SIGNOFF_LEVEL_CHECKS) eq-b1 check-eco-b1 check-eco-b1-se
   $(addprefix c0-,$(SIGNOFF_LEVEL_CHECKS) eq-routed) check-c0-pins check-c0-pins-selftest \
   $(addprefix d0-,$(SIGNOFF_LEVEL_CHECKS) eq-routed) check-d0-pins check-d0-pins-selftest \
   check-d0-gating check-d0-gating-selftest \
-  $(addprefix e0-,$(SIGNOFF_LEVEL_CHECKS) eq-routed) check-e0-pins check-e0-pins-selftest check-e0-gating
+  $(addprefix e0-,$(SIGNOFF_LEVEL_CHECKS) eq-routed) check-e0-pins check-e0-pins-selftest check-e0-gating \
+  $(addprefix e1-,$(E1_LEVEL_CHECKS) eq-routed) check-eco-e1 check-eco-e1-selftest check-xor-e1 check-xor-e1-selftest
 
 signoff:
 	@BUILD=$(BUILD) BUILD_RELATIVE=build MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" SIGNOFF_THREADS=$(SIGNOFF_THREADS) \
@@ -237,7 +239,7 @@ signoff:
 	  TOP_CONFIGS="$(SIGNOFF_TOP_CONFIGS)" PARTITION_STEPPING_BUILDS="$(SIGNOFF_PARTITION_STEPPING_BUILDS)" \
 	  TOP_STEPPING_BUILDS="$(SIGNOFF_TOP_STEPPING_BUILDS)" OWN_CHECKS="$(SIGNOFF_OWN_CHECKS)" \
 	  CHECK_JOBS=$(SIGNOFF_CHECK_JOBS) CHECK_INPUTS="$(B1_RTL)/.patched $(C0_RTL)/.patched $(D0_RTL)/.patched \
-	  $(E0_RTL)/.patched $(grd_kernel_synth)/netlist.v $(grd_slice_synth)/netlist.v $(CELL_MODELS) $(B1_TOP)/9_final.gds" \
+	  $(E0_RTL)/.patched $(E1_RTL)/.patched $(E1_TB)/.patched $(grd_kernel_synth)/netlist.v $(grd_slice_synth)/netlist.v $(CELL_MODELS) $(B1_TOP)/9_final.gds" \
 	  bash flow/signoff_all.sh
 
 # CI
