@@ -292,10 +292,11 @@ patch = "$build/e1/faults/fault_register_reset_edge.patch"
 command = "make check-reset-assert STEPPING=e1"
 says = "reset assertion check FAILED"
 
-# The volume clamp counted without a result's tag_valid, so the partial sums that the z stage's
-# register holds between results set SAT (Smithsonite-GRD design review, row E29).
+# The volume sum checked whenever a weighted plane is added to it, qualified by the plane's valid
+# in place of a 3D result's tag_valid, so a partial sum beyond the range sets SAT
+# (Smithsonite-GRD design review, row E29).
 [[fault]]
-patch = "$build/e1/faults/e1_fault_volume_tap_unqualified.patch"
+patch = "$build/e1/faults/e1_fault_volume_tap_plane_valid.patch"
 fails = "bench:run/test=halo,saturation,e1_resets"
 
 # The volume clamp counted for a 2D result too, after a 3D result whose volume clamped
