@@ -162,17 +162,32 @@ Derivative E0
 Stepping E1
 -----------
 
-E1 is a metal-only respin of E0, now being built, and has no recorded
-figures yet. Its RTL and a copy of the bench are made in ``build/e1``
-(``make e1-rtl``), and ``rtl/``, ``steppings/``, ``tb/`` and E0's build stay
-as they are. ``make e1-layout`` makes its ECO'd kernel and top, ``make
-e1-TARGET`` runs any flow target for E1, and ``make check-eco-e1`` counts its
-spares.
+E1 is E0 respun in metal: ``CFG.LATE_RELEASE``, ``STATUS.SAT`` and ``ID``
+0x4752_4402, on E0's spare cells alone (see the plan's Stepping E1 and the
+interface's). Its RTL and a copy of the bench with E1's tests are made in
+``build/e1`` (``make e1-rtl``), and ``rtl/``, ``steppings/``, ``tb/`` and
+E0's build stay as they are.
+
+- ``make e1-layout`` plans the changes on E0's routed kernel and top, wires
+  the spares, routes the touched nets and writes the GDS, the kernel's views
+  and the reference synthesis of each level. The slice is E0's folder.
+- The kernel's change took 27 gates and 2 flops, the top's ``SAT`` 29 gates
+  and 3 flops and ``ID`` 4 gates (``make check-eco-e1``). The run record
+  `E1 ECO <../runs/e1-first-eco.rst>`__ gives the six plans that ``SAT`` took
+  to meet the slice sum's timing.
+- Sign-off (runs e1-7 and e1-8) found no cell added, removed, resized or
+  moved against E0 and the clock trees unchanged, and the base-layer XOR
+  against E0 is empty at both levels (``make check-xor-e1``). The new V1
+  access points add 27 M1 shapes in the kernel and 180 in the top, all
+  inside E0's M1.
+- The top's setup slack at SS fell from +70.9 to +60.4 ps, on E0's path into
+  the z stage's sum, whose weighted-plane select now also drives a spare
+  NAND.
 
 Hand-off
 --------
 
-``make handoff`` writes the views of A0, B1, C0, D0 and E0. The
+``make handoff`` writes the views of A0, B1, C0, D0, E0 and E1. The
 `Smithsonite-GRD integration notes <integration.rst>`__ list each view, how
 it is made and what the chip must do: the feed points, the M7 reservation,
 the fill neighbor's approval of B1's early release, the partitions' clock

@@ -778,3 +778,47 @@ are estimates.
      - 0 router; deck pass on 102 of 507 (A0 to D0) and 84 of 420 (E0) top windows
      - SIGNOFF PASS with the release bars on all fourteen; DEFs A0 to D0 as release 1.2; 31 own checks passed, 25 not reached
      - release-1.3
+   * - e1-1 to e1-6
+     - 6eebfc5 (e1-6)
+     - grd_kernel, grd_top
+     - E1 ECO on E0's routed kernel and top (plan, edit, incremental route); SAT's six plans
+     - kernel +35.3, top -117.1 / -218.4 / -108.2 / -5.7 / +51.0 at the router
+     - 0
+     - kernel +9.6, top +5.1 at the router
+     - n/a (E0's)
+     - 0 router
+     - E0's
+     - e1-first-eco
+   * - e1-7
+     - fe1fa85
+     - grd_kernel_e1
+     - signoff run --record (-j 8)
+     - +41.9
+     - 0
+     - +4.5
+     - n/a
+     - 0 router, deck pass
+     - 8,124 (E0's)
+     - SIGNOFF PASS; frozen against E0 (59 nets rerouted); power 18.34 mW; IR 0.31 / 0.26%
+   * - e1-8
+     - d57a443
+     - grd_top_e1
+     - signoff run --record (-j 12), the E1 faults of f91f5c5
+     - +60.4; flat +31.9
+     - 0
+     - +6.8; flat +7.0
+     - n/a
+     - 0 router, deck pass on 84 of 420 windows
+     - 40,997 (E0's)
+     - every check passed but faults: the volume tap without tag_valid was not caught, since the kernel's tag mode is 0 between results; replaced by the plane-valid fault of finding E29 (run e1-9)
+   * - e1-9
+     - bdf38f9
+     - grd_kernel_e1, grd_top_e1
+     - signoff run --only faults
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every fault caught, the E1 ones included

@@ -342,3 +342,28 @@ grd_top_e0,setup_slack_ns,0.070935
 grd_top_e0,synth_cells,4275
 grd_top_e0,timed_endpoints,4994
 grd_top_e0,wire_length_um,121968
+grd_top_e1,bench_cycles,9314
+grd_top_e1,bench_issue_gap_2d_max,6
+grd_top_e1,bench_issue_gap_2d_min,6
+grd_top_e1,bench_issue_gap_3d_max,9
+grd_top_e1,bench_issue_gap_3d_min,9
+grd_top_e1,bench_latency_2d_max,14
+grd_top_e1,bench_latency_2d_min,14
+grd_top_e1,bench_latency_3d_max,20
+grd_top_e1,bench_latency_3d_min,20
+grd_top_e1,bench_samples_per_cycle_2d,1
+grd_top_e1,bench_samples_per_cycle_3d,0.25
+grd_top_e1,cell_area_um2,979.062
+grd_top_e1,core_area_um2,40494
+grd_top_e1,die_area_um2,40996.6
+grd_top_e1,excepted_endpoints,320
+grd_top_e1,exceptions,14
+grd_top_e1,hold_slack_ns,0.00679
+grd_top_e1,latency_spread,0
+grd_top_e1,max_delays_ns,10.892
+grd_top_e1,period_ns,0.892
+grd_top_e1,power_mw,138.597
+grd_top_e1,setup_slack_ns,0.060408
+grd_top_e1,synth_cells,4289
+grd_top_e1,timed_endpoints,5000
+grd_top_e1,wire_length_um,123457
