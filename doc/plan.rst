@@ -872,8 +872,8 @@ routed kernel and top: the planner finds the nets of the changed logic by
 their function, maps the new logic onto spares and takes the nearest free
 spare for each gate, then the router rewires only the touched nets. The
 slice is E0's, file for file, and the E1 top is timed through the E1
-kernel's views. The flat design was kept to the slice sum's timing by three
-planning attempts, recorded with their paths in the E1 layout record.
+kernel's views. ``SAT`` met the slice sum's timing at the sixth plan; the
+E1 ECO record gives each plan with its worst path.
 
 Main sizes and margins
 ----------------------
