@@ -60,7 +60,10 @@ Not covered by the runs
   free rows are 15.3 um high under the banks and 17.3 um wide between them),
   so the window rule for spares has nothing to judge there; the slice's
   spares stand on the spare grid (2.37% of E0's routed cells).
-- C0's, D0's and E0's top equivalence is proved with both clocks, crossings
+- ``grd_top_b1`` has no ``[frozen]`` table, because its top is A0's own
+  layout and sign-off refuses to compare a layout with itself. The own check
+  ``check-b1-unchanged`` finds the top's files identical instead.
+- C0's, D0's, E0's and E1's top equivalence is proved with both clocks, crossings
   judged best effort and the checker's rule against pulses on clocks and
   resets off, which found no partner for the read data's word register;
   sign-off's crossing and structure checks judge those in full.
