@@ -2,8 +2,9 @@ Open items
 ==========
 
 These targets stay open, or are not covered by the runs of the current
-release. The pending list of sign-off (``signoff/pending``) is empty, and it
-takes rows of sign-off checks alone, so none of these has a row there.
+release (1.4). The pending list of sign-off (``signoff/pending``) is empty,
+and it takes rows of sign-off checks alone, so none of these has a row
+there.
 
 Global route overflow
 ---------------------
@@ -52,10 +53,6 @@ Hold margins
 Not covered by the runs
 -----------------------
 
-- The release run of 1.3 was stopped after every configuration had passed
-  and before its last own checks ran (`release-1.3
-  <../runs/release-1.3.rst>`__ lists them); those had passed on the same
-  layouts in signoff-3 and runs e0-4 and e0-5.
 - The slice has no macro-free 40 x 40 um window in any stepping (in E0 its
   free rows are 15.3 um high under the banks and 17.3 um wide between them),
   so the window rule for spares has nothing to judge there; the slice's

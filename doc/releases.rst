@@ -5,8 +5,36 @@ Each release rebuilds every level from a clean checkout with ``make
 signoff`` and runs the sign-off command on every configuration. The runs of
 each release are recorded in `release-1.0 <../runs/release-1.0.rst>`__,
 `release-1.1 <../runs/release-1.1.rst>`__, `release-1.2
-<../runs/release-1.2.rst>`__ and `release-1.3 <../runs/release-1.3.rst>`__.
+<../runs/release-1.2.rst>`__, `release-1.3 <../runs/release-1.3.rst>`__ and
+`release-1.4 <../runs/release-1.4.rst>`__.
 What is still open is listed in `Open items <open.rst>`__.
+
+Release 1.4
+-----------
+
+Release 1.4 adds stepping E1: E0 respun in metal with ``CFG.LATE_RELEASE``
+(A0's buffer release as a fallback for a chip whose fill neighbor does not
+approve the early one), ``STATUS.SAT`` (any clamp of the top) and ``ID``
+0x4752_4402, on E0's spare cells alone. A0 to E0 are as released.
+
+- ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+  555d949 (run release-1.4) rebuilt every level of A0 to E0, made E1 by ECO
+  on E0's routed kernel and top, and gave SIGNOFF PASS with the release bars
+  on all sixteen configurations, the record check matching every figure of
+  ``runs/signoff.csv``. Every own check ran in the same run, in seven lanes
+  beside the tops' runs, and passed: 67 of 67, in 222 minutes. Every DEF of A0
+  to D0 came out byte for byte release 1.2's, E0's those of run e0-5, and
+  E1's those of runs e1-7 and e1-8 (`release-1.4
+  <../runs/release-1.4.rst>`__).
+- E1 keeps E0's outline, pins, feed points and power: setup +41.9 ps
+  (kernel) and +60.4 ps (top) at SS, hold +4.5 and +6.8 ps at FF, power
+  kernel 18.3 mW and top 138.6 mW. Its changes take 27 gates and 2 flops
+  (late release), 29 gates and 3 flops (``SAT``) and 4 gates (``ID``) of E0's
+  spares; sign-off's frozen check found no cell, placement or clock tree
+  change against E0, and the base-layer XOR against E0 is empty at both
+  levels. The routed netlists are proved equal to the E1 RTL, and the E1
+  bench passes on the RTL and the routed netlists.
+- The pending list is empty. Open: listed in `Open items <open.rst>`__.
 
 Release 1.3
 -----------

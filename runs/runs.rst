@@ -822,3 +822,14 @@ are estimates.
      - n/a
      - n/a
      - every fault caught, the E1 ones included
+   * - release-1.4
+     - 555d949
+     - all sixteen
+     - make signoff SIGNOFF_FLAGS=--release from a clean checkout (A0 to E1), own checks in seven lanes, 222 min
+     - as signoff-3, e0-5, e1-7 and e1-8
+     - 0
+     - as signoff-3, e0-5, e1-7 and e1-8
+     - as release 1.2 and e0-4
+     - 0 router; deck pass on 102 of 507 (A0 to D0) and 84 of 420 (E0, E1) top windows
+     - SIGNOFF PASS with the release bars on all sixteen; 67 of 67 own checks passed; DEFs A0 to D0 as release 1.2, E0 as e0-5, E1 as e1-7 and e1-8
+     - release-1.4
