@@ -180,6 +180,8 @@ E0's build stay as they are.
   against E0 is empty at both levels (``make check-xor-e1``). The new V1
   access points add 27 M1 shapes in the kernel and 180 in the top, all
   inside E0's M1.
+- ``make e1-images`` draws the routed E1 top and the kernel's placement into
+  ``doc/e1/``.
 - The top's setup slack at SS fell from +70.9 to +60.4 ps, on E0's path into
   the z stage's sum, whose weighted-plane select now also drives a spare
   NAND.

@@ -230,3 +230,17 @@ e1-eq-routed: $(foreach level,$(E1_LEVELS),e1-eq-$(level))
 
 .PHONY: e1-kept $(addprefix e1-,$(E1_LEVEL_CHECKS)) check-e1-slice check-eco-e1 check-eco-e1-selftest check-xor-e1 \
   check-xor-e1-selftest e1-eq-routed $(foreach level,$(E1_LEVELS),e1-eq-$(level))
+
+# PICTURES
+# The top's routed wiring on M4, M6 and M7 over the partitions, and each partition's placement,
+# which E1 keeps from E0.
+e1-images: $(E1_TOP)/pnr/9_final.def $(E1_KERNEL)/views/grd_kernel.lef e1-kept
+	cd $(E1_TOP)/pnr && QT_QPA_PLATFORM=offscreen $(call e1_pnr_env,grd_top) $(OPENROAD) -exit $(FLOW_DIR)/image_top.tcl \
+	  > image_final.log 2>&1 || { tail -20 image_final.log; exit 1; }
+	cd $(E1_KERNEL)/pnr && QT_QPA_PLATFORM=offscreen $(call e1_pnr_env,grd_kernel) $(OPENROAD) -exit $(FLOW_DIR)/image.tcl \
+	  > image.log 2>&1 || { tail -20 image.log; exit 1; }
+	@mkdir -p doc/e1
+	cp $(E1_TOP)/pnr/grd_top_final.png doc/e1/grd_top.png
+	cp $(E1_KERNEL)/pnr/grd_kernel.png doc/e1/grd_kernel.png
+
+.PHONY: e1-images
