@@ -356,7 +356,8 @@ and ignore writes.
    * - 0x00
      - ``ID``
      - RO
-     - 0x4752_4401 in steppings A0 to E0, 0x4752_4402 in stepping E1.
+     - 0x4752_4401 in steppings A0 to E0, 0x4752_4402 in stepping E1,
+       0x4752_4403 in derivative F0.
    * - 0x01
      - ``CORE``
      - RO
@@ -370,7 +371,8 @@ and ignore writes.
      - ``STATUS``
      - RO, W1C
      - Bit 0 ``FILL_LEN_ERR`` (sticky). Bit 1 reserved, reads 0 (``HALO``
-       from stepping B1 on). Bit 2 reads 0 (``SAT`` in stepping E1). Bit 4
+       from stepping B1 on). Bit 2 reads 0 (``SAT`` in stepping E1 and
+       derivative F0). Bit 3 reads 0 (``PERR`` in derivative F0). Bit 4
        queue empty. Bit 5 buffer 0 full. Bit 6 buffer 1 full. Bit 7 a tile
        is being issued or drained. Writing 1 to a sticky bit clears it. A set
        and a clear in the same cycle leave the bit set.
@@ -385,6 +387,14 @@ and ignore writes.
      - RO
      - Issue strobes (``iss_valid``) since the core reset, modulo 2^32.
        A 3D sample counts once and a no-sample word not at all.
+   * - 0x44
+     - ``PERR_INFO``
+     - RO
+     - Reads 0. Parity error report in derivative F0.
+   * - 0x45
+     - ``PERR_INJECT``
+     - RW
+     - Reads 0 and ignores writes. Parity error injection in derivative F0.
    * - 0x48 to 0x4F
      - ``TBL_DATA0`` to ``TBL_DATA7``
      - RW
@@ -552,3 +562,131 @@ cycle of the core access. The top clears ``SAT`` only once the kernel has
 answered the write, so a register port reset that meets a ``STATUS`` write
 can leave ``FILL_LEN_ERR`` and ``HALO`` cleared and ``SAT`` set. Each bit
 that the write clears is then either cleared or kept.
+
+Derivative F0
+-------------
+
+Derivative F0 is stepping E1 with parity-protected tile buffers. Each of the
+32 grid banks holds a grid point and two parity bits, and every word that a
+window reads is checked. An error is reported with the tag of the failing
+result, and the data is never corrected or suppressed: the result leaves on
+time with the values that were read. Latencies, results, result order, the
+tile sequencing of E1 (``LATE_RELEASE`` included), ``HALO`` and ``SAT`` are
+those of E1, except for the reset figures given below. The kernel's memories,
+the sample queue and the weight tables, are not protected.
+
+Parity
+~~~~~~
+
+Each stored point carries odd parity over each half: bit 32 over I (bits
+15:0) and bit 33 over Q (bits 31:16). A half and its parity bit hold an odd
+number of ones, so a word of all zeros fails on both halves. The fill port
+computes both bits for every point that it writes. Bit 0 of ``PERR_INJECT``
+can invert them for one slice and one bank (see Registers of F0).
+
+A point is held in one word of one slice: point (x, y) of a 2D tile, or (x,
+y, z) of a 3D tile, lies in slice ``y mod 4``, which is written by fill lane
+``y mod 4``, in bank ``x mod 4``. A word therefore holds the parity that the
+last write of its point stored.
+
+Buffer init after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After every release of ``rst_n`` the fill port writes zero with good parity
+(bits 33:32 = 11) into every word of both buffers of every slice: buffer 0
+first, then buffer 1, one word address of the four banks of one buffer in
+each cycle, 512 cycles in all. ``fill_tready`` stays low meanwhile. Counted
+from the first rising edge of ``clk`` after ``rst_n`` rises, ``fill_tready``
+is high from edge 516 on (from edge 5 in A0 to E1), and a beat offered
+before then waits. The last init write reaches the banks two cycles later,
+before any beat taken can be written. ``smp_ready`` rises as in E1, and
+words wait in the queue because no buffer is full. A core reset during the
+init restarts it after the release.
+
+Both buffers therefore hold zeros after every core reset, where A0 to E1
+keep their contents. A tile that closes early leaves zeros in the points
+that it did not write if its buffer has not been filled since the reset,
+and the previous tile's points otherwise.
+
+The register port reset does not start an init.
+
+Checked reads
+~~~~~~~~~~~~~
+
+For each plane of an issued sample, slice ``s`` reads the four points
+(``wx + tx``, ``wy + ty``, ``wz + p``) for ``tx`` = 0 to 3 and its own y tap
+``ty = (s - wy) mod 4``, each index modulo the tile size. Every one of these
+reads is checked, whatever its weight: a tap that is outside the tile, or
+whose weight is zero, counts. A 2D sample reads 16 words and a 3D sample 64.
+A no-sample word reads nothing. A result fails in slice ``s`` when one of
+slice ``s``'s words read for it fails on either half, in 3D in any of its
+four planes.
+
+A failing result sets ``PERR`` and, by the rule below, loads ``PERR_INFO``.
+Both hold the failing result from the cycle two before its ``res_valid`` on.
+A register read returns them as they stand one cycle after the cycle of the
+core access, as for ``SAT``. A read that produces no result never reports
+an error.
+
+Registers of F0
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 66
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4752_4403.
+   * - 0x41
+     - ``STATUS``
+     - RO, W1C
+     - As E1, and bit 3 ``PERR`` (sticky): a result has failed since
+       ``PERR`` was last clear.
+   * - 0x44
+     - ``PERR_INFO``
+     - RO
+     - Bits 15:0 the tag field of the first failing result since ``PERR``
+       was last clear. Bits 19:16 the slices that failed for that result
+       (bit 16 + ``s`` for slice ``s``). Bit 20 ``MULTI``: a further result
+       has failed while ``PERR`` was set. Other bits read 0. Reset 0.
+   * - 0x45
+     - ``PERR_INJECT``
+     - RW
+     - Bit 0 enable. Bits 5:4 slice. Bits 9:8 bank (``x mod 4``). Bit 12
+       inverts the I parity bit, bit 13 the Q parity bit. Other bits read
+       0. Reset 0.
+
+``PERR`` follows the rules of the other sticky bits: it is cleared by
+writing 1 to ``STATUS`` bit 3, a set and a clear in the same cycle leave it
+set, the core reset clears it and the register port reset leaves it. Like
+``SAT``, it is held in the top and cleared only once the kernel has answered
+the write, so a register port reset that meets a ``STATUS`` write can leave
+the kernel's bits cleared and ``PERR`` set.
+
+A failing result loads ``PERR_INFO`` (its tag, its slice bits, ``MULTI`` =
+0) when ``PERR`` is clear or is being cleared in the same cycle. A clear that
+meets a failure therefore leaves ``PERR`` set with the new failure's tag in
+``PERR_INFO``. A failing result that finds ``PERR`` set, and not being
+cleared, sets ``MULTI`` and leaves the tag and slice bits as they are. The
+core reset clears ``PERR_INFO``, and the register port reset leaves it.
+
+While ``PERR_INJECT`` bit 0 is set, every fill write of slice ``s`` (fill
+lane ``s``) to bank ``b``, that is every beat ``k`` with ``k mod 4 = b``, in
+either mode and either buffer, stores its point with the selected parity
+bits inverted. The data bits are stored as they arrive, and init writes are
+never inverted. A write to ``PERR_INJECT`` takes effect once the kernel has
+answered it. It applies to every beat taken after the write's ``reg_ack``
+has risen. A write whose ``reg_req`` rises in cycle ``k - 1`` or later does
+not apply to beat ``k``, the beat taken in cycle ``k``, because its request
+passes a two-stage synchronizer into ``clk``. A beat in between may be
+written either way. The core reset clears ``PERR_INJECT``, and the register
+port reset leaves it.
+
+A word written with an inverted bit fails at every read until its point is
+written again without one.
