@@ -2,6 +2,8 @@
 # constraints; without it, A0's.
 STEPPING ?=
 stepping_suffix := $(if $(STEPPING),_$(STEPPING))
+# The slice's grid bank; derivative F0 takes the 256x34 with its two parity bits.
+SLICE_BANK ?= fakeram7_256x32
 
 # Each level is timed by its own constraints and those of the functional mode.
 level_sdc = constraints/$(1)$(stepping_suffix).sdc constraints/func.sdc
@@ -18,6 +20,7 @@ include flow/d0.mk
 include flow/e0.mk
 include eco/e1.mk
 include flow/e1.mk
+include flow/f0.mk
 
 BUILD ?= build
 PYTHON ?= python3
@@ -35,7 +38,7 @@ KIT_LIB_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%
 KIT_LIBS := $(foreach vt,$(SYNTH_VT),$(foreach group,$(KIT_LIB_GROUPS),\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt),$(group))))
 
-SRAMS_grd_slice := fakeram7_256x32
+SRAMS_grd_slice := $(SLICE_BANK)
 SRAMS_grd_kernel := fakeregfile_64x64 fakeram7_64x256
 SRAMS_grd_top :=
 sram_libs = $(foreach sram,$(SRAMS_$(1)),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
@@ -201,6 +204,10 @@ bench:
 bench-e1: e1-rtl
 	$(SIGNOFF) run signoff/grd_top_e1.toml --only lock,design,bench --out $(BUILD)/signoff/grd_top_e1.bench
 
+# The F0 bench on the F0 RTL; its mutants run in the F0 sign-off.
+bench-f0: f0-rtl
+	$(SIGNOFF) run signoff/grd_top_f0.toml --only lock,design,bench --out $(BUILD)/signoff/grd_top_f0.bench
+
 # WHOLE SIGN-OFF
 # Every level rebuilt to GDS, the sign-off command on each configuration, then the project's
 # own checks; one line a level and a check in build/signoff/summary.txt.
@@ -214,14 +221,14 @@ SIGNOFF_CHECK_JOBS ?= 3
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITIONS := grd_slice grd_kernel
 SIGNOFF_PARTITION_CONFIGS := grd_slice grd_kernel grd_kernel_b1 grd_slice_c0 grd_kernel_c0 grd_slice_d0 grd_kernel_d0 \
-  grd_slice_e0 grd_kernel_e0 grd_kernel_e1
-SIGNOFF_TOP_CONFIGS := grd_top grd_top_b1 grd_top_c0 grd_top_d0 grd_top_e0 grd_top_e1
+  grd_slice_e0 grd_kernel_e0 grd_kernel_e1 grd_slice_f0 grd_kernel_f0
+SIGNOFF_TOP_CONFIGS := grd_top grd_top_b1 grd_top_c0 grd_top_d0 grd_top_e0 grd_top_e1 grd_top_f0
 # Stepping B1: the kernel's ECO starts from A0's routed kernel, the top's GDS from A0's top.
 # Steppings C0, D0 and E0 are laid out anew at every level, each in its own build folder; their
 # tops take the pins of A0's top floorplan, E0's in their order in its own outline. E1 is an ECO
 # on E0's routed kernel and top, made once E0's layout stands.
-SIGNOFF_PARTITION_STEPPING_BUILDS := b1-rtl eco-b1 c0-partitions d0-partitions e0-partitions
-SIGNOFF_TOP_STEPPING_BUILDS := gds-b1-top c0-layout d0-layout e0-layout e1-layout
+SIGNOFF_PARTITION_STEPPING_BUILDS := b1-rtl eco-b1 c0-partitions d0-partitions e0-partitions f0-partitions
+SIGNOFF_TOP_STEPPING_BUILDS := gds-b1-top c0-layout d0-layout e0-layout e1-layout f0-layout
 SIGNOFF_LEVEL_CHECKS := checks flat-timing ir-slices $(foreach level,$(LEVELS),check-routed-$(level)) \
   $(foreach level,$(LEVELS),check-floorplan-$(level))
 SIGNOFF_OWN_CHECKS := $(SIGNOFF_LEVEL_CHECKS) eq-b1 check-eco-b1 check-eco-b1-selftest \
@@ -230,7 +237,9 @@ SIGNOFF_OWN_CHECKS := $(SIGNOFF_LEVEL_CHECKS) eq-b1 check-eco-b1 check-eco-b1-se
   $(addprefix d0-,$(SIGNOFF_LEVEL_CHECKS) eq-routed) check-d0-pins check-d0-pins-selftest \
   check-d0-gating check-d0-gating-selftest \
   $(addprefix e0-,$(SIGNOFF_LEVEL_CHECKS) eq-routed) check-e0-pins check-e0-pins-selftest check-e0-gating \
-  $(addprefix e1-,$(E1_LEVEL_CHECKS) eq-routed) check-eco-e1 check-eco-e1-selftest check-xor-e1 check-xor-e1-selftest
+  $(addprefix e1-,$(E1_LEVEL_CHECKS) eq-routed) check-eco-e1 check-eco-e1-selftest check-xor-e1 check-xor-e1-selftest \
+  $(addprefix f0-,$(SIGNOFF_LEVEL_CHECKS) eq-routed) check-f0-pins check-f0-pins-selftest check-f0-gating \
+  check-f0-gating-selftest
 
 signoff:
 	@BUILD=$(BUILD) BUILD_RELATIVE=build MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" SIGNOFF_THREADS=$(SIGNOFF_THREADS) \
@@ -239,7 +248,7 @@ signoff:
 	  TOP_CONFIGS="$(SIGNOFF_TOP_CONFIGS)" PARTITION_STEPPING_BUILDS="$(SIGNOFF_PARTITION_STEPPING_BUILDS)" \
 	  TOP_STEPPING_BUILDS="$(SIGNOFF_TOP_STEPPING_BUILDS)" OWN_CHECKS="$(SIGNOFF_OWN_CHECKS)" \
 	  CHECK_JOBS=$(SIGNOFF_CHECK_JOBS) CHECK_INPUTS="$(B1_RTL)/.patched $(C0_RTL)/.patched $(D0_RTL)/.patched \
-	  $(E0_RTL)/.patched $(E1_RTL)/.patched $(E1_TB)/.patched $(grd_kernel_synth)/netlist.v $(grd_slice_synth)/netlist.v $(CELL_MODELS) $(B1_TOP)/9_final.gds" \
+	  $(E0_RTL)/.patched $(E1_RTL)/.patched $(E1_TB)/.patched $(F0_RTL)/.patched $(F0_TB)/.patched $(grd_kernel_synth)/netlist.v $(grd_slice_synth)/netlist.v $(CELL_MODELS) $(B1_TOP)/9_final.gds" \
 	  bash flow/signoff_all.sh
 
 # CI
@@ -256,5 +265,5 @@ ci:
 	  else echo "ci: $$step failed"; failed=$$((failed + 1)); fi; \
 	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: synth eq-grd_slice eq-routed early ir-slices bench bench-e1 signoff ci FORCE
+.PHONY: synth eq-grd_slice eq-routed early ir-slices bench bench-e1 bench-f0 signoff ci FORCE
 FORCE:

@@ -195,6 +195,20 @@ check-e0-pins-selftest:
 
 .PHONY: check-e0-pins check-e0-pins-selftest
 
+# F0 TOP WITH THE WIDER SLICES
+# The same check and self-test on the F0 top's abstract against E0's, with the F0 top's plan.
+F0_PIN_CHECK = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+  E0_PIN_REFERENCE_LEF=$(abspath $(BUILD))/handoff/e0/grd_top.lef E0_PIN_CANDIDATE_LEF=$(abspath $(BUILD))/handoff/f0/grd_top.lef \
+  E0_PIN_PLAN=$(abspath $(BUILD))/f0/grd_top/pnr/floorplan.json E0_PIN_SELFTEST_DIR=$(CHECKS_BUILD)/pins_selftest_f0
+
+check-f0-pins:
+	@$(F0_PIN_CHECK) check-e0-pins
+
+check-f0-pins-selftest:
+	@$(F0_PIN_CHECK) check-e0-pins-selftest
+
+.PHONY: check-f0-pins check-f0-pins-selftest
+
 # D0 MEMORY CLOCK GATES
 # Each memory wrapper of D0 against its C0 wrapper, with the macro's and the clock gate's models:
 # rdata equal in every cycle, and each macro clock rising only with its pin's access or in test
@@ -203,10 +217,11 @@ GATING_D0_RTL ?= $(abspath $(BUILD))/d0/rtl
 GATING_DIR := $(CHECKS_BUILD)/gating
 GATING_SELFTEST_DIR := $(GATING_DIR)/selftest
 GATING_SELFTEST_KIND ?= grd_sram_256x32
-GATING_FILES := $(foreach name,grd_sram_256x32 grd_sram_64x256 grd_rf_64x64 grd_clock_gate,$(GATING_D0_RTL)/$(name).sv)
+GATING_KINDS ?= grd_sram_256x32 grd_sram_64x256 grd_rf_64x64
+GATING_FILES = $(foreach name,$(GATING_KINDS) grd_clock_gate,$(GATING_D0_RTL)/$(name).sv)
 require_d0_rtl = for file in $(1); do test -f $$file || { echo "$$file is missing: make d0-rtl has not built it"; exit 1; }; done
 gating_run = $(PYTHON) $(CHECKS_DIR)/gated_wrapper.py --c0 $(CHECKS_ROOT)/rtl --d0 $(1) --models $(SRAM_MODELS) \
-  --cells $(CHECKS_ROOT)/tb/cells --work $(2)
+  --cells $(CHECKS_ROOT)/tb/cells --work $(2)$(if $(filter-out grd_sram_256x32 grd_sram_64x256 grd_rf_64x64,$(GATING_KINDS)), --kinds $(GATING_KINDS))
 
 check-d0-gating:
 	@$(call require_d0_rtl,$(GATING_FILES))
@@ -219,7 +234,8 @@ check-d0-gating-selftest:
 	@$(call require_d0_rtl,$(GATING_FILES))
 	@rm -rf $(GATING_SELFTEST_DIR) && mkdir -p $(GATING_SELFTEST_DIR)
 	@$(PYTHON) $(CHECKS_DIR)/gated_wrapper.py --d0 $(GATING_D0_RTL) --write-widened $(GATING_SELFTEST_KIND) \
-	  $(GATING_SELFTEST_DIR)/rtl > $(GATING_SELFTEST_DIR)/widen.log 2>&1 \
+	  $(GATING_SELFTEST_DIR)/rtl$(if $(filter-out grd_sram_256x32 grd_sram_64x256 grd_rf_64x64,$(GATING_KINDS)), --kinds $(GATING_KINDS)) \
+	  > $(GATING_SELFTEST_DIR)/widen.log 2>&1 \
 	  || { cat $(GATING_SELFTEST_DIR)/widen.log; echo "gating check self-test FAILED: no widened copy"; exit 1; }
 	@$(call gating_run,$(GATING_SELFTEST_DIR)/rtl,$(GATING_SELFTEST_DIR)) > $(GATING_SELFTEST_DIR)/check.log 2>&1; \
 	  status=$$?; cat $(GATING_SELFTEST_DIR)/check.log; log=$(GATING_SELFTEST_DIR)/check.log; \
@@ -233,7 +249,18 @@ check-e0-gating:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-d0-gating \
 	  GATING_D0_RTL=$(abspath $(BUILD))/e0/rtl GATING_DIR=$(CHECKS_BUILD)/gating_e0
 
-.PHONY: check-d0-gating check-d0-gating-selftest check-e0-gating
+# F0's banks are the 256x34, whose wrapper is proved against the 256x32 reference two bits
+# wider; make f0-rtl builds the F0 wrappers and the F0 bench's models.
+F0_GATING = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) GATING_D0_RTL=$(abspath $(BUILD))/f0/rtl \
+  GATING_KINDS='grd_sram_256x34 grd_sram_64x256 grd_rf_64x64' GATING_SELFTEST_KIND=grd_sram_256x34
+
+check-f0-gating:
+	@$(F0_GATING) GATING_DIR=$(CHECKS_BUILD)/gating_f0 check-d0-gating
+
+check-f0-gating-selftest:
+	@$(F0_GATING) GATING_DIR=$(CHECKS_BUILD)/gating_f0 check-d0-gating-selftest
+
+.PHONY: check-d0-gating check-d0-gating-selftest check-e0-gating check-f0-gating check-f0-gating-selftest
 
 # ALL
 CHECK_STEPS := check-reset check-reset-assert check-crossing $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-chains-$(level) check-layout-$(level))

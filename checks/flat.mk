@@ -9,8 +9,11 @@ FLAT_VIEWS := flat $(FLAT_LEVELS)
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
 
-# The top's constraints time the flat design; each level alone takes its own.
-flat_sdc = $(FLAT_ROOT)/constraints/$(if $(filter flat,$(1)),grd_top,$(1))$(if $(filter shift,$(2)),.shift,$(stepping_suffix)).sdc \
+# The top's constraints time the flat design; each level alone takes its own. A level's shift
+# constraints are shared by the steppings, but for F0's slice, which has its own.
+flat_base = $(if $(filter flat,$(1)),grd_top,$(1))
+flat_sdc = $(FLAT_ROOT)/constraints/$(flat_base)$(if $(filter shift,$(2)),$(if \
+  $(wildcard $(FLAT_ROOT)/constraints/$(flat_base)$(stepping_suffix).shift.sdc),$(stepping_suffix)).shift,$(stepping_suffix)).sdc \
   $(FLAT_ROOT)/constraints/$(2).sdc
 
 flat_session = FLAT_VIEW=$(1) FLAT_CORNER=$(2) FLAT_BUILD=$(FLAT_BUILD) FLAT_SPEF_DIR=$(FLAT_DIR) \

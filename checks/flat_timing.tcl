@@ -24,7 +24,7 @@ foreach vt {R L SL} {
     read_liberty [need $platform/lib/NLDM/asap7sc7p5t_[string map [list % $vt @ $corner] $group]]
   }
 }
-foreach sram {fakeram7_256x32 fakeregfile_64x64 fakeram7_64x256} {
+foreach sram {fakeram7_256x32 fakeram7_256x34 fakeregfile_64x64 fakeram7_64x256} {
   read_liberty [need $platform/lib/NLDM/$sram.lib]
 }
 if {$view eq "grd_top"} {
@@ -58,7 +58,7 @@ foreach file $::env(FLAT_SDC) {
 }
 # The SRAMs have a typical view only and carry twice the derate, as in their partitions' constraints.
 if {$view eq "flat"} {
-  set srams [get_lib_cells {*/fakeram7_256x32 */fakeregfile_64x64 */fakeram7_64x256}]
+  set srams [get_lib_cells {*/fakeram7_256x32 */fakeram7_256x34 */fakeregfile_64x64 */fakeram7_64x256}]
   set_timing_derate -early -cell_delay 0.90 $srams
   set_timing_derate -late -cell_delay 1.10 $srams
 }

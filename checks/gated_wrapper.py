@@ -18,7 +18,13 @@ KINDS = {
     "grd_rf_64x64": dict(harness="gated_wrapper_rf_64x64", model="fakeregfile_64x64",
                          stimulus=78, data=64, gates=2,
                          pulses="wclk rises only with we or test_mode, rclk only with re or test_mode"),
+    # F0's bank has no ungated wrapper of its own: its reference and its macro's model are the
+    # 256x32 ones two bits wider, so the proof judges the gate and nothing of the power-up state.
+    "grd_sram_256x34": dict(harness="gated_wrapper_sram_256x34", model="fakeram7_256x34",
+                            stimulus=44, data=34, gates=1, widened_from="grd_sram_256x32",
+                            pulses="the macro clock rises only with ce or test_mode"),
 }
+DEFAULT_KINDS = ("grd_sram_256x32", "grd_sram_64x256", "grd_rf_64x64")
 TASKS = ("equal", "pulses")
 WIDER = {"ce": "we", "we": "re", "re": "we"}
 GATE_FILE = "grd_clock_gate.sv"
@@ -26,11 +32,16 @@ CELL_MODEL = "ICGx1_ASAP7_75t_R.sv"
 HERE = pathlib.Path(__file__).resolve().parent
 
 
-def write_widened(d0, kind, out):
+def two_bits_wider(text):
+    # A 256x32 wrapper or model as the 256x34 one: the names and every 32-bit word.
+    return text.replace("256x32", "256x34").replace("[31:0]", "[33:0]")
+
+
+def write_widened(d0, kind, out, kinds):
     # The D0 wrappers and their clock gate, with the first gate of one kind enabled by one more
     # input than its access: ce | we, or we | re for the register file's write clock.
     out.mkdir(parents=True, exist_ok=True)
-    for name in [f"{k}.sv" for k in KINDS] + [GATE_FILE]:
+    for name in [f"{k}.sv" for k in kinds] + [GATE_FILE]:
         shutil.copyfile(d0 / name, out / name)
     path = out / f"{kind}.sv"
     text = path.read_text()
@@ -42,9 +53,16 @@ def write_widened(d0, kind, out):
     print(f"{kind}'s clock gate enabled by {wider} in the copy")
 
 
+def model_file(kind, args, work):
+    spec = KINDS[kind]
+    if "widened_from" in spec:
+        return work / "widened" / f"{spec['model']}.sv"
+    return args.models / f"{spec['model']}.sv"
+
+
 def prepare(kind, args, work):
     spec = KINDS[kind]
-    models = [args.models / f"{spec['model']}.sv", args.cells / CELL_MODEL]
+    models = [model_file(kind, args, work), args.cells / CELL_MODEL]
     template = (HERE / "gated_wrapper.sby").read_text()
     fields = {
         "DEPTH": str(args.depth),
@@ -119,43 +137,62 @@ def main():
     parser.add_argument("--depth", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=240, help="seconds for one proof")
     parser.add_argument("--write-widened", nargs=2, metavar=("KIND", "OUT"))
+    parser.add_argument("--kinds", nargs="+", default=list(DEFAULT_KINDS), help="the wrappers of the stepping")
     args = parser.parse_args()
 
+    unknown = [k for k in args.kinds if k not in KINDS]
+    if unknown:
+        sys.exit(f"gating check FAILED: no wrapper kind {', '.join(unknown)}")
+    kinds = args.kinds
     if args.write_widened:
         kind, out = args.write_widened
-        if kind not in KINDS:
+        if kind not in kinds:
             sys.exit(f"gating check FAILED: no wrapper kind {kind}")
-        write_widened(args.d0, kind, pathlib.Path(out))
+        write_widened(args.d0, kind, pathlib.Path(out), kinds)
         return
     if not (args.c0 and args.models and args.cells and args.work):
         parser.error("--c0, --models, --cells and --work are needed for a proof")
 
-    sources = [args.c0 / f"{k}.sv" for k in KINDS] + [args.d0 / f"{k}.sv" for k in KINDS] + \
-        [args.d0 / GATE_FILE, args.cells / CELL_MODEL] + [args.models / f"{s['model']}.sv" for s in KINDS.values()]
+    def reference(kind):
+        return args.c0 / f"{KINDS[kind].get('widened_from', kind)}.sv"
+
+    def model(kind):
+        spec = KINDS[kind]
+        return args.models / f"{spec['widened_from'].replace('grd_sram', 'fakeram7')}.sv" if "widened_from" in spec \
+            else args.models / f"{spec['model']}.sv"
+
+    sources = [reference(k) for k in kinds] + [args.d0 / f"{k}.sv" for k in kinds] + \
+        [args.d0 / GATE_FILE, args.cells / CELL_MODEL] + [model(k) for k in kinds]
     missing = [str(s) for s in sources if not s.is_file()]
     if missing:
         sys.exit(f"gating check FAILED: {', '.join(missing)} missing")
 
     work = args.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
+    widened = work / "widened"
+    widened.mkdir(exist_ok=True)
+    for kind in kinds:
+        if "widened_from" in KINDS[kind]:
+            (widened / f"{kind}.sv").write_text(two_bits_wider(reference(kind).read_text()))
+            (widened / f"{KINDS[kind]['model']}.sv").write_text(two_bits_wider(model(kind).read_text()))
     # Both steppings name their wrappers alike: each goes to its own library.
-    c0 = ", ".join(str((args.c0 / f"{k}.sv").resolve()) for k in KINDS)
-    d0 = ", ".join(str((args.d0 / name).resolve()) for name in [f"{k}.sv" for k in KINDS] + [GATE_FILE])
+    c0 = ", ".join(str((widened / f"{k}.sv" if "widened_from" in KINDS[k] else reference(k)).resolve()) for k in kinds)
+    d0 = ", ".join(str((args.d0 / name).resolve()) for name in [f"{k}.sv" for k in kinds] + [GATE_FILE])
     (work / "gated_wrapper.map").write_text(f"library c0 {c0};\nlibrary d0 {d0};\n")
     args.models = args.models.resolve()
     args.cells = args.cells.resolve()
-    for kind in KINDS:
+    for kind in kinds:
         prepare(kind, args, work)
 
-    with ThreadPoolExecutor(max_workers=len(KINDS)) as pool:
-        verdicts = dict(zip(KINDS, pool.map(lambda kind: prove(kind, args, work), KINDS)))
+    with ThreadPoolExecutor(max_workers=len(kinds)) as pool:
+        verdicts = dict(zip(kinds, pool.map(lambda kind: prove(kind, args, work), kinds)))
     failed = 0
     for kind, kind_verdicts in verdicts.items():
         for task, verdict in zip(TASKS, kind_verdicts):
             meaning = "rdata of D0 equals C0 in every cycle" if task == "equal" else KINDS[kind]["pulses"]
             print(f"{kind} {task} ({meaning}): {verdict}")
             failed += verdict.startswith("FAILED")
-    proofs = len(KINDS) * len(TASKS)
+    proofs = len(kinds) * len(TASKS)
     if failed:
         print(f"gating check FAILED: {failed} of {proofs} proofs", flush=True)
         sys.exit(1)

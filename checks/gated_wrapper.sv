@@ -33,6 +33,39 @@ module gated_wrapper_sram_256x32 (
 
 endmodule
 
+// SRAM 256X34
+module gated_wrapper_sram_256x34 (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic [43:0] stimulus,    // ce, we, addr, wdata
+  output logic [33:0] rdata_c0,
+  output logic [33:0] rdata_d0,
+  output logic        same_state,
+  output logic [0:0]  macro_clk,
+  output logic [0:0]  access       // ce
+);
+
+  logic       ce;
+  logic       we;
+  logic [7:0] addr;
+  logic [33:0] wdata;
+  logic [255:0] same_word;
+
+  assign {ce, we, addr, wdata} = stimulus;
+
+  grd_sram_256x34 c0 (.clk, .test_mode, .ce, .we, .addr, .wdata, .rdata (rdata_c0));
+  grd_sram_256x34 d0 (.clk, .test_mode, .ce, .we, .addr, .wdata, .rdata (rdata_d0));
+
+  for (genvar i = 0; i < 256; i++) begin : g_word
+    assign same_word[i] = c0.u_ram.mem[i] == d0.u_ram.mem[i];
+  end
+
+  assign same_state = &same_word && rdata_c0 == rdata_d0;
+  assign macro_clk = d0.u_ram.clk;
+  assign access = ce;
+
+endmodule
+
 // SRAM 64X256
 module gated_wrapper_sram_64x256 (
   input  logic         clk,
@@ -120,4 +153,11 @@ config gated_wrapper_rf_64x64_cfg;
   default liblist work;
   instance gated_wrapper_rf_64x64.c0 liblist c0 work;
   instance gated_wrapper_rf_64x64.d0 liblist d0 work;
+endconfig
+
+config gated_wrapper_sram_256x34_cfg;
+  design work.gated_wrapper_sram_256x34;
+  default liblist work;
+  instance gated_wrapper_sram_256x34.c0 liblist c0 work;
+  instance gated_wrapper_sram_256x34.d0 liblist d0 work;
 endconfig

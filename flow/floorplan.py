@@ -15,13 +15,14 @@ MARGIN = 0.54               # die to core, two rows
 UTILIZATION = 0.54
 UTILIZATION_FLOOR = 0.53    # a partition may be widened this far to keep its rows tapped
 PLACE_DENSITY = 0.62        # global placement's target, which the rows must hold the cells at
-SRAM_CHANNEL = 5.0          # at each 256x32 and 64x64 pin edge
+SRAM_CHANNEL = 5.0          # at each grid bank and 64x64 pin edge
 TABLE_CHANNEL = 15.0        # at each 64x256 pin edge, whose pins sit on consecutive M4 tracks
 TAP_DISTANCE = 25.0         # shorter row pieces are dropped at the floorplan
 HALO_X = 1.08               # rows stop this far from a macro side
 HALO_Y = 0.54
 STACK_GAP = 1.152           # between stacked macros, for the routes into their lowest pins (24 M4 tracks)
-MACROS = {"grd_slice": ["fakeram7_256x32"], "grd_kernel": ["fakeregfile_64x64", "fakeram7_64x256"]}
+BANK = "fakeram7_256x32"    # the slice's grid bank, set by --slice-bank
+MACROS = {"grd_slice": [BANK], "grd_kernel": ["fakeregfile_64x64", "fakeram7_64x256"]}
 
 # TOP
 ASPECT = 3.0
@@ -75,7 +76,7 @@ def core_box(core_width, core_height):
 
 
 def slice_macros(core, sizes):
-    width, height = sizes["fakeram7_256x32"]
+    width, height = sizes[BANK]
     left, bottom, right, top = core
     # Buffer A above buffer B; in each row two facing pairs, one flush with each side edge.
     slots = []
@@ -91,7 +92,7 @@ def slice_macros(core, sizes):
         y = top - (row + 1) * height - row * STACK_GAP
         channels.append(rect(left + width, y, SRAM_CHANNEL, height))
         channels.append(rect(right - width - SRAM_CHANNEL, y, SRAM_CHANNEL, height))
-    return {"fakeram7_256x32": slots}, channels, []
+    return {BANK: slots}, channels, []
 
 
 def kernel_macros(core, sizes):
@@ -126,13 +127,13 @@ def level_areas(level, netlist, sizes):
 # between the kernel's queue and tables hold the coordinate split.
 def middle_rows(level, width, sizes):
     if level == "grd_slice":
-        return width - 4 * sizes["fakeram7_256x32"][0] - 2 * SRAM_CHANNEL - 2 * HALO_X
+        return width - 4 * sizes[BANK][0] - 2 * SRAM_CHANNEL - 2 * HALO_X
     return width - sizes["fakeram7_64x256"][0] - sizes["fakeregfile_64x64"][0] - 2 * HALO_X
 
 
 def macro_stack(level, sizes):
     if level == "grd_slice":
-        return 2 * sizes["fakeram7_256x32"][1] + STACK_GAP + HALO_Y
+        return 2 * sizes[BANK][1] + STACK_GAP + HALO_Y
     return max(2 * sizes["fakeram7_64x256"][1] + STACK_GAP, sizes["fakeregfile_64x64"][1]) + HALO_Y
 
 
@@ -214,15 +215,18 @@ def top_outline(kernel_width, slice_width, height):
     return round(core_right + MARGIN, 3), round(core_top + MARGIN, 3)
 
 
-def recovered_widths(areas, rows, die_area, sizes):
+def recovered_widths(areas, rows, die_area, sizes, kept=None):
+    kept = kept or {}
     height = round(rows * ROW_HEIGHT, 3)
     if abs((MARGIN + height) / M4_PITCH - round((MARGIN + height) / M4_PITCH)) > 1e-6:
         raise SystemExit(f"a core of {rows} rows does not end on an M4 track")
     if any(macro_stack(level, sizes) >= height for level in areas):
         raise SystemExit(f"a core of {rows} rows is lower than a macro stack")
 
+    # A kept partition keeps its core width, and the others share what the die area leaves.
     def widths(density):
-        return {level: width_at_density(level, areas[level][0], height, density, sizes) for level in areas}
+        return {level: kept.get(level) or width_at_density(level, areas[level][0], height, density, sizes)
+                for level in areas}
 
     def die(density):
         cores = widths(density)
@@ -239,11 +243,18 @@ def recovered_widths(areas, rows, die_area, sizes):
     return height, high, widths(high)
 
 
-def partition_plan(level, netlists, sizes, rows=None, die_area=None):
+def partition_plan(level, netlists, sizes, rows=None, die_area=None, kept=None):
+    kept = kept or {}
     areas = {name: level_areas(name, netlist, sizes) for name, netlist in netlists.items()}
     cell_area, macro_area = areas[level]
+    if level in kept:
+        return kept_plan(level, kept[level], netlists[level], cell_area, macro_area, sizes, die_area)
     if rows:
-        core_height, density, widths = recovered_widths(areas, rows, die_area, sizes)
+        kept_widths = {}
+        for name, path in kept.items():
+            core = json.load(open(path))["core"]
+            kept_widths[name] = round(core[2] - core[0], 3)
+        core_height, density, widths = recovered_widths(areas, rows, die_area, sizes, kept_widths)
         ideal, core_width = None, widths[level]
     else:
         ideal, core_height = partition_height(areas, sizes)
@@ -281,17 +292,39 @@ def partition_plan(level, netlists, sizes, rows=None, die_area=None):
     return plan
 
 
+# KEPT FLOORPLAN
+# A partition may keep an earlier stepping's floorplan as it stands, with the cell area
+# and utilization of its own netlist.
+def kept_plan(level, path, netlist, cell_area, macro_area, sizes, die_area=None):
+    plan = json.load(open(path))
+    if plan["level"] != level:
+        raise SystemExit(f"{path} is the floorplan of {plan['level']}, not {level}")
+    counts = netlist_masters(netlist, sizes)
+    for name, slots in plan["macros"].items():
+        if counts.get(name, 0) != len(slots):
+            raise SystemExit(f"{level}: {counts.get(name, 0)} instances of {name}, kept floorplan has {len(slots)} slots")
+    core = plan["core"]
+    plan.update({"cell_area": round(cell_area, 2), "macro_area": round(macro_area, 2),
+                 "utilization": round((cell_area + macro_area) / ((core[2] - core[0]) * (core[3] - core[1])), 4),
+                 "kept_from": path})
+    if die_area:
+        plan["die_area_goal"] = die_area
+    return plan
+
+
 def partition_pins(level, die, core, sizes):
     width = die[2]
     middle = round(width / 2, 3)
     if level == "grd_slice":
         # Lane pins over the rows between the bank pairs, where the fill registers sit.
-        bank = sizes["fakeram7_256x32"][0]
+        bank = sizes[BANK][0]
         lane = [round(core[0] + 2 * bank + SRAM_CHANNEL + HALO_X, 3), round(core[2] - 2 * bank - SRAM_CHANNEL - HALO_X, 3)]
+        # The 256x34 bank's slice has the parity ports of the fill command.
+        parity = ["fill_init", "fill_inject*"] if BANK == "fakeram7_256x34" else []
         return [
             {"ports": ["fill_data*"], "edge": "top", "span": lane, "layers": ["M5"]},
-            {"ports": ["cmd_*", "psum_*", "fill_we", "fill_buf", "fill_bank*", "fill_addr*",
-                       "clk", "rst_n", "test_mode", "scan_*"],
+            {"ports": ["cmd_*", "psum_*", "fill_we", "fill_buf", "fill_bank*", "fill_addr*"] + parity +
+                      ["clk", "rst_n", "test_mode", "scan_*"],
              "edge": "bottom", "span": [2.0, width - 2.0], "layers": ["M5"]},
         ]
     return [
@@ -419,6 +452,7 @@ def write_tcl(plan, path):
 
 
 def main():
+    global BANK
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--netlist", required=True)
@@ -427,10 +461,14 @@ def main():
     parser.add_argument("--row", nargs="*", default=[], help="LEVEL=NETLIST of each partition in the row")
     parser.add_argument("--rows", type=int, help="core rows of a stepping in a smaller outline")
     parser.add_argument("--die-area", type=float, help="the top's die area goal of that stepping, um2")
+    parser.add_argument("--keep", nargs="*", default=[], help="LEVEL=FLOORPLAN_JSON of a partition that keeps its floorplan")
+    parser.add_argument("--slice-bank", default=BANK, help="the slice's grid bank")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
 
+    BANK = args.slice_bank
+    MACROS["grd_slice"] = [BANK]
     sizes = read_sizes(args.lef)
     if args.level == "grd_top":
         partitions = {}
@@ -445,7 +483,8 @@ def main():
             raise SystemExit(f"the partition height needs the netlists of {sorted(MACROS)}, got {sorted(netlists)}")
         if bool(args.rows) != bool(args.die_area):
             raise SystemExit("--rows and --die-area go together")
-        plan = partition_plan(args.level, netlists, sizes, args.rows, args.die_area)
+        kept = dict(item.split("=", 1) for item in args.keep)
+        plan = partition_plan(args.level, netlists, sizes, args.rows, args.die_area, kept)
     write_tcl(plan, args.tcl)
     json.dump(plan, open(args.json, "w"), indent=1)
     print(f"{args.level}: die {plan['die'][2]:.3f} x {plan['die'][3]:.3f} um, "

@@ -15,7 +15,8 @@ PNR_SEED ?= 1
 LAYOUT_LEVELS := grd_slice grd_kernel grd_top
 
 # PER LEVEL
-MACROS_grd_slice := fakeram7_256x32
+SLICE_BANK ?= fakeram7_256x32
+MACROS_grd_slice := $(SLICE_BANK)
 MACROS_grd_kernel := fakeregfile_64x64 fakeram7_64x256
 TOP_LAYER_grd_slice := M6
 TOP_LAYER_grd_kernel := M6
@@ -62,7 +63,12 @@ floorplan_lefs = $(if $(filter grd_top,$(1)),$(call macro_lefs,$(1)),$(foreach l
 # from which the floorplan script derives every outline; none by default.
 FLOORPLAN_ROWS ?=
 FLOORPLAN_DIE_AREA ?=
-floorplan_recovery = $(if $(FLOORPLAN_ROWS),--rows $(FLOORPLAN_ROWS) --die-area $(FLOORPLAN_DIE_AREA))
+# A partition that keeps an earlier stepping's floorplan (LEVEL=FLOORPLAN_JSON), and a slice bank
+# other than the 256x32, are passed on as well; none by default.
+FLOORPLAN_KEEP ?=
+floorplan_recovery = $(if $(FLOORPLAN_ROWS),--rows $(FLOORPLAN_ROWS) --die-area $(FLOORPLAN_DIE_AREA))$(if \
+  $(FLOORPLAN_KEEP), --keep $(FLOORPLAN_KEEP))$(if $(filter-out fakeram7_256x32,$(SLICE_BANK)), --slice-bank $(SLICE_BANK))
+floorplan_kept = $(foreach item,$(FLOORPLAN_KEEP),$(lastword $(subst =, ,$(item))))
 # The level's constraints, as synthesis reads them.
 SDC_DIR ?= $(ROOT_DIR)/constraints
 pnr_sdc = $(if $(level_sdc),$(addprefix $(ROOT_DIR)/,$(call level_sdc,$(1))),$(SDC_DIR)/$(1).sdc)
@@ -99,7 +105,7 @@ $$($(1)_dir)/floorplan_generated.tcl: $$($(1)_dir)/0_floorplan.inputs
 $$($(1)_dir)/0_floorplan.inputs: $(call floorplan_netlists,$(1)) FORCE
 	mkdir -p $$($(1)_dir) $(BUILD)/$(1)/views
 	@$$(call digest,$$@,$(FLOW_DIR)/floorplan.py $(call floorplan_netlists,$(1)) $(call floorplan_lefs,$(1)) \
-	  $(if $(filter grd_top,$(1)),$(BUILD)/grd_kernel/pnr/floorplan.json $(BUILD)/grd_slice/pnr/floorplan.json),$(1)$(if $(floorplan_recovery), $(floorplan_recovery)))
+	  $(if $(filter grd_top,$(1)),$(BUILD)/grd_kernel/pnr/floorplan.json $(BUILD)/grd_slice/pnr/floorplan.json,$(floorplan_kept)),$(1)$(if $(floorplan_recovery), $(floorplan_recovery)))
 
 $$($(1)_dir)/1_floorplan.inputs: $$($(1)_dir)/floorplan_generated.tcl $(call pnr_netlist,$(1)) FORCE
 	@$$(call digest,$$@,$$($(1)_common) $(FLOW_DIR)/floorplan.tcl $$< $(call pnr_netlist,$(1)) $(PINS_FROM_$(1)),$$($(1)_settings))

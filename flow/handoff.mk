@@ -4,7 +4,7 @@
 # rebuild: build the layouts, the B1 kernel, C0, D0 and E0 first.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/logs
-HANDOFF_STEPPINGS := a0 b1 c0 d0 e0 e1
+HANDOFF_STEPPINGS := a0 b1 c0 d0 e0 e1 f0
 HANDOFF_LEVELS := grd_slice grd_kernel grd_top
 HANDOFF_PARTITIONS := grd_kernel grd_slice
 HANDOFF_CORNERS := ss tt ff
@@ -21,7 +21,9 @@ D0_DIR := $(BUILD)/d0
 E0_DIR := $(BUILD)/e0
 is_b1_kernel = $(and $(filter b1,$(1)),$(filter grd_kernel,$(2)))
 E1_DIR := $(BUILD)/e1
-stepping_build = $(if $(filter c0,$(1)),$(C0_DIR),$(if $(filter d0,$(1)),$(D0_DIR),$(if $(filter e0,$(1)),$(E0_DIR),$(if $(filter e1,$(1)),$(E1_DIR),$(BUILD)))))
+F0_DIR := $(BUILD)/f0
+stepping_build = $(if $(filter c0,$(1)),$(C0_DIR),$(if $(filter d0,$(1)),$(D0_DIR),$(if $(filter e0,$(1)),$(E0_DIR),$(if \
+  $(filter e1,$(1)),$(E1_DIR),$(if $(filter f0,$(1)),$(F0_DIR),$(BUILD))))))
 handoff_layout = $(if $(call is_b1_kernel,$(1),$(2)),$(B1_DIR)/grd_kernel/pnr,$(call stepping_build,$(1))/$(2)/pnr)
 handoff_views = $(if $(call is_b1_kernel,$(1),$(2)),$(B1_DIR)/grd_kernel/views,$(call stepping_build,$(1))/$(2)/views)
 handoff_gds = $(if $(and $(filter b1,$(1)),$(filter-out grd_slice,$(2))),$(B1_DIR)/$(2)/pnr/9_final.gds,$(call stepping_build,$(1))/$(2)/pnr/9_final.gds)
@@ -34,8 +36,9 @@ handoff_plan = $(if $(and $(filter e1,$(1)),$(filter-out grd_slice,$(2))),--plan
 partition_views = $(foreach p,$(HANDOFF_PARTITIONS),$(call handoff_views,$(1),$(p))/$(p).lef \
   $(foreach c,$(HANDOFF_CORNERS),$(call handoff_views,$(1),$(p))/$(p)_$(c).lib))
 upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
-mode_sdc = $(ROOT_DIR)/constraints/$(1)$(if $(filter shift,$(2)),.shift,$(if $(filter c0 d0 e0 e1,$(3)),_$(3))).sdc \
-  $(ROOT_DIR)/constraints/$(2).sdc
+# F0's slice has shift constraints of its own, for its 256x34 banks.
+mode_sdc = $(ROOT_DIR)/constraints/$(1)$(if $(filter shift,$(2)),$(if $(wildcard $(ROOT_DIR)/constraints/$(1)_$(3).shift.sdc),_$(3)).shift,$(if \
+  $(filter c0 d0 e0 e1 f0,$(3)),_$(3))).sdc $(ROOT_DIR)/constraints/$(2).sdc
 
 # A missing source is a failure that names what to build.
 handoff_require = for file in $(1); do test -s $$file && continue; \
@@ -44,6 +47,7 @@ handoff_require = for file in $(1); do test -s $$file && continue; \
   $(D0_DIR)/*) echo "D0 not built: $$file is missing";; \
   $(E0_DIR)/*) echo "E0 not built: $$file is missing";; \
   $(E1_DIR)/*) echo "E1 not built: $$file is missing";; \
+  $(F0_DIR)/*) echo "F0 not built: $$file is missing";; \
   *) echo "hand-off: $$file is missing";; esac; exit 1; done
 
 # A GDS must have been merged from the DEF that the hand-off reads: the merge records the digest
@@ -55,10 +59,14 @@ handoff_files = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(1)/$(
   $(foreach c,$(HANDOFF_CORNERS),_$(c).lib _$(c).spef) $(foreach m,$(HANDOFF_MODES),.$(m).sdc)))
 
 # The top is timed by the partitions' views of the corner at hand, as in its own flow.
-handoff_env = $(call pnr_env,$(2)) PNR_DIR=$(call handoff_layout,$(1),$(2)) HANDOFF_DIR=$(HANDOFF)/$(1) \
+handoff_env = $(call pnr_env,$(2)) $(if $(and $(filter f0,$(1)),$(filter grd_slice,$(2))),$(F0_SLICE_MACROS)) \
+  PNR_DIR=$(call handoff_layout,$(1),$(2)) HANDOFF_DIR=$(HANDOFF)/$(1) \
   HANDOFF_WORK=$(HANDOFF_WORK)/$(1) $(if $(filter grd_top,$(2)),PNR_MACRO_LIBS= PNR_TOP_SETTINGS=$(PNR_TOP_SETTINGS) \
   PNR_MACRO_LEFS='$(foreach p,$(HANDOFF_PARTITIONS),$(call handoff_views,$(1),$(p))/$(p).lef)' \
   PNR_VIEW_LIBS='$(foreach p,$(HANDOFF_PARTITIONS),$(call handoff_views,$(1),$(p))/$(p)_%.lib)')
+
+# F0's slice holds the 256x34 banks.
+F0_SLICE_MACROS = PNR_MACRO_LEFS=$(PLATFORM_DIR)/lef/fakeram7_256x34.lef PNR_MACRO_LIBS=$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
 
 # $(1) stepping, $(2) level, $(3) corner, $(4) view, $(5) mode, $(6) log name
 handoff_session = cd $(HANDOFF_WORK)/$(1) && $(call handoff_env,$(1),$(2)) PNR_CORNERS=$(3) HANDOFF_VIEW=$(4) \

@@ -23,7 +23,7 @@ foreach vt {R L SL} {
     read_liberty [need $platform/lib/NLDM/asap7sc7p5t_[string map [list % $vt @ $corner] $group]]
   }
 }
-foreach sram {fakeram7_256x32 fakeregfile_64x64 fakeram7_64x256} {
+foreach sram {fakeram7_256x32 fakeram7_256x34 fakeregfile_64x64 fakeram7_64x256} {
   read_liberty [need $platform/lib/NLDM/$sram.lib]
 }
 

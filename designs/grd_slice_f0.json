@@ -1,0 +1,104 @@
+{
+  "top": "grd_slice",
+  "files": [
+    "build/f0/rtl/grd_pkg.sv",
+    "build/f0/rtl/grd_clock_gate.sv",
+    "build/f0/rtl/grd_sram_256x34.sv",
+    "build/f0/rtl/grd_slice_lane.sv",
+    "build/f0/rtl/grd_slice_yweight.sv",
+    "build/f0/rtl/grd_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.892,
+      "target_ns": 0.892
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "grd_tb",
+    "files": [
+      "build/f0/rtl/grd_sync.sv",
+      "build/f0/rtl/grd_reset_sync.sv",
+      "build/f0/rtl/grd_sram_64x256.sv",
+      "build/f0/rtl/grd_rf_64x64.sv",
+      "build/f0/rtl/grd_kernel_register.sv",
+      "build/f0/rtl/grd_kernel_queue.sv",
+      "build/f0/rtl/grd_kernel_split.sv",
+      "build/f0/rtl/grd_kernel_tables.sv",
+      "build/f0/rtl/grd_kernel_tap.sv",
+      "build/f0/rtl/grd_kernel_router.sv",
+      "build/f0/rtl/grd_kernel_sequencer.sv",
+      "build/f0/rtl/grd_kernel_regs.sv",
+      "build/f0/rtl/grd_kernel.sv",
+      "build/f0/rtl/grd_top_reset.sv",
+      "build/f0/rtl/grd_top_fill.sv",
+      "build/f0/rtl/grd_top_reg_port.sv",
+      "build/f0/rtl/grd_top_reg_core.sv",
+      "build/f0/rtl/grd_top_pair_sum.sv",
+      "build/f0/rtl/grd_top_slice_sum.sv",
+      "build/f0/rtl/grd_top_retime.sv",
+      "build/f0/rtl/grd_top_saturate.sv",
+      "build/f0/rtl/grd_top_z_stage.sv",
+      "build/f0/rtl/grd_top_result.sv",
+      "build/f0/rtl/grd_top_parity.sv",
+      "build/f0/rtl/grd_top.sv",
+      "build/f0/tb/grd_tb_pkg.sv",
+      "build/f0/tb/grd_tb.sv"
+    ],
+    "inc": [
+      "build/f0/tb"
+    ],
+    "defines": [
+      "GRD_B1",
+      "GRD_E1",
+      "GRD_F0"
+    ],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=sparse",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=tlast",
+      "+test=edges",
+      "+test=backtoback",
+      "+test=registers",
+      "+test=vectors",
+      "+test=overlap,late_release,drain_write",
+      "+test=halo,saturation,e1_resets"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/grd_model.py",
+  "macros": [
+    "fakeram7_256x34"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/grd_slice_f0.sdc",
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
