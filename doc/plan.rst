@@ -875,6 +875,54 @@ slice is E0's, file for file, and the E1 top is timed through the E1
 kernel's views. ``SAT`` met the slice sum's timing at the sixth plan; the
 E1 ECO record gives each plan with its worst path.
 
+Derivative F0
+-------------
+
+F0 is E1 with parity-protected tile buffers, laid out anew on every layer
+with other memories: each of the 32 grid banks is a ``fakeram7_256x34``
+(8.93 x 42 um), whose two extra bits hold odd parity over each half of a
+point. It is for a chip that must detect bit errors in the tile buffers,
+which hold 32 of the 35 SRAMs. F0 keeps E1's period, modes, chains, port
+budgets in ns and power goals; the top's die area is at most 42,300 um2.
+The kernel's memories (the sample queue and the tables) stay unprotected,
+because the kit has no wider variant of either. A0 to E1 stay as released.
+
+- The RTL is E1's with two patches (``steppings/``): the revision (``ID``
+  0x4752_4403) and the parity logic. The kernel's RTL is E1's.
+- Generation: the fill data register that feeds the banks' write data gets
+  one XOR tree a half (about four levels) on its way to the macro, so the
+  write keeps its cycle. A write of ``PERR_INJECT``'s slice and bank
+  inverts the selected bits, which the top sends to each slice with the
+  fill command (``fill_inject``).
+- Init: after each core reset the fill command zeroes one word address of
+  the four banks of one buffer a cycle (``fill_init``), buffer 0 then
+  buffer 1, 512 cycles in all. A compute cycle also clocks four banks a
+  slice, so the init adds no higher peak current. ``fill_tready`` rises 511
+  cycles later than in E1.
+- Check: the two parity bits of each word read go with the word through the
+  buffer select into the lane's read data register (eight flops a slice).
+  In the next cycle each half is checked against its bit and the lanes'
+  results are ORed into a flop, off the data path. The flag leaves the
+  slice two flops later on ``psum_perr``, in cycle 9.
+- Report: each slice's flag is retimed once beside the slices and once at
+  the spine's west end, where it meets the kernel's own tag and z weight
+  words of the same sample, in cycle 11 for a 2D sample or a plane. There
+  the top keeps each 3D sample's four planes apart from the next sample's
+  (a plane count and a register for the finished sample) and qualifies the
+  slice bits with ``tag_valid``. ``PERR``, ``PERR_INFO`` and
+  ``PERR_INJECT`` sit beside the register crossing with ``SAT``, so no tag
+  crosses the spine. The spine gains the init strobe, the injection bits
+  and one flag a slice.
+- Layout: the slice keeps E0's two rows of facing bank pairs, the kernel
+  keeps E0's floorplan, and the slices share the width that the die area
+  goal leaves (F0 outlines under Main sizes and margins). The top takes
+  E0's pins on the same edges and layers and in the same order along each
+  edge, moved into its own outline, and E0's settings for the landing stacks,
+  the band under the slices' pins and the spares. The pin order check
+  compares F0's abstract with E0's.
+- The M7 bands stay fixed to the top's origin, so each slice sees them at a
+  new offset, and IR is run at the four slice positions.
+
 Main sizes and margins
 ----------------------
 
@@ -1017,6 +1065,40 @@ grd_top     349.06 x 117.45   347.98 x 116.37   40,997      see below
   the longest crossing, from the kernel's south-east corner (x = 82 um) to the
   far end of slice 3's pins (x = 344 um), shortens to about 262 um.
 
+F0 outlines
+~~~~~~~~~~~
+
+F0 keeps E0's 374 rows, margins, gaps, spine and strips. The kernel keeps
+E0's floorplan as it stands, and the floorplan script sizes the slices as in
+E0 from the top's die area goal (42,300 um2), with the kernel's width held.
+
+- A row of four banks is 4 x (8.93 - 8.36) = 2.28 um wider than E0's. The
+  slice's free rows under the banks keep E0's 15.3 um, and those between
+  the pairs are 4 x 8.93 + 2 x 5 + 2 x 1.08 = 47.9 um shorter than the core
+  is wide.
+- The script takes the lowest density at which the top fits the goal. The
+  slices come out 66.69 um wide (E0 63.99), 0.42 um more than the banks
+  alone need, which holds the slice's routed-cell estimate at 61.9% of its
+  free rows (E0 62.5%). The middle rows are 17.7 um long.
+
+==========  ================  ================  ==========  ===========  ===========
+Level       Die (um)          Core (um)         Die um2     Utilization  Free rows
+==========  ================  ================  ==========  ===========  ===========
+grd_slice   66.69 x 102.06    65.61 x 100.98    6,806       65.1%        2,522 um2
+grd_kernel  79.60 x 102.06    78.52 x 100.98    8,124       59.4%        2,816 um2
+grd_top     359.80 x 117.45   358.72 x 116.37   42,259      see below
+==========  ================  ================  ==========  ===========  ===========
+
+- Utilization at synthesis is (1,311 + 3,000) / 6,625 = 65.1% for the slice
+  (9,204 cells, 182 more than E0's) and (1,363 + 3,346) / 7,929 = 59.4% for
+  the kernel; the floorplan check holds F0 to 65.1% and 59.4% within 1.5
+  points.
+- The kernel starts at x = 2.688 um and the slices at 84.288, 153.024,
+  221.76 and 290.496 um, which gives 359.802 x 117.45 um = 42,259 um2
+  against the goal of 42,300, an aspect of 3.06.
+- The M7 bands (8 um at a 24 um pitch from x = 16 um) lie 3.7, 7.0, 10.2
+  and 13.5 um from the west edges of slices 0 to 3.
+
 Spine tracks
 ~~~~~~~~~~~~
 
@@ -1046,6 +1128,15 @@ about 220. The peak is 250 / 328 = 76% of the usable tracks. This depends on
 sending the shared fields once and on placing the pair sums under the pins
 of slices 1 and 3. The spine is the congestion risk to watch, and we judge it
 at global route.
+
+F0 adds the init strobe, the injection bits of each slice and one parity
+flag a slice, about 8 nets at the worst cut, for about 258 of 328 tracks.
+We count the routed top instead: ``make spine-tracks`` counts the nets whose
+M4 or M6 wires cross each 1 um cut of the spine, repeated nets counted once
+for each repeater. F0's peak is 274 nets, at slice 1's west edge (x = 153.5
+um), against 286 for E0 by the same count, because the wider slices spread
+the slices' south pins over a longer spine. F0's global route ended with one
+track of overflow, as E0's did, and detailed routing left none.
 
 Crossings
 ~~~~~~~~~
