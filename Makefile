@@ -188,6 +188,11 @@ ir-slices:
 	  grep -q "^PASS  *ir" $(BUILD)/ir/$$instance.log || status=1; \
 	done; exit $$status
 
+# SPINE TRACKS
+# Nets whose M4 or M6 wires cross each cut of the routed top's spine, for the plan's track count.
+spine-tracks:
+	$(PYTHON) flow/spine_tracks.py --def $(BUILD)/grd_top/pnr/9_final.def --plan $(BUILD)/grd_top/pnr/floorplan.json
+
 # SIGN-OFF EXCERPTS
 # The committed excerpt of a level's last whole run: make excerpt-grd_top RUN=name-in-the-run-table
 excerpt-%:
@@ -265,5 +270,5 @@ ci:
 	  else echo "ci: $$step failed"; failed=$$((failed + 1)); fi; \
 	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: synth eq-grd_slice eq-routed early ir-slices bench bench-e1 bench-f0 signoff ci FORCE
+.PHONY: synth eq-grd_slice eq-routed early ir-slices spine-tracks bench bench-e1 bench-f0 signoff ci FORCE
 FORCE:
