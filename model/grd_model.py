@@ -9,12 +9,14 @@ MODE_2D = 0
 MODE_3D = 1
 TILE_SIZE = (64, 16)
 LATENCY = (14, 20)
-STEPPINGS = ("a0", "b1", "e1")
+STEPPINGS = ("a0", "b1", "e1", "f0")
+# F0 is E1 with parity-protected tile buffers.
+LATE_RELEASE_STEPPINGS = ("e1", "f0")
 # Cycles from the tile-end word's queue read to the next tile's first read, in the mode of
 # the tile that ends: after its last result in A0, after its last bank read in B1. E1 takes
 # A0's rule when CFG.LATE_RELEASE is set at the tile-end word, else B1's.
 RELEASE = {"a0": (14, 20), "b1": (6, 9)}
-IDENTITY = {"a0": 0x4752_4401, "b1": 0x4752_4401, "e1": 0x4752_4402}
+IDENTITY = {"a0": 0x4752_4401, "b1": 0x4752_4401, "e1": 0x4752_4402, "f0": 0x4752_4403}
 # The top's clamps, which E1's STATUS.SAT sees: slice sum, weighted plane and volume sum.
 TOP_CLAMPS = frozenset({"slice_high", "slice_low", "plane_high", "plane_low", "sum_high", "sum_low"})
 TILE_BEATS = 1024
@@ -125,6 +127,7 @@ class Tile:
     points: list
     written: list
     beats: int
+    parity: list = dataclasses.field(default_factory=lambda: [0] * TILE_POINTS)
     length_error: bool = False
 
 
@@ -141,6 +144,7 @@ class Result:
     start: tuple
     out_of_tile: tuple
     clamps: frozenset
+    parity_slices: int = 0
 
 
 def axis_weights(tables, table, coordinate, mode, clamps, strict):
@@ -161,6 +165,7 @@ def interpolate(tables, tile, word, strict=False):
     size = TILE_SIZE[mode]
     tag = (word >> 48) & 0xFFFF
     clamps = set()
+    parity_slices = 0
 
     # window and weights
     x_start, x_weights, x_outside = axis_weights(tables, X_TABLE, word & 0xFFFF, mode, clamps, strict)
@@ -188,6 +193,8 @@ def interpolate(tables, tile, word, strict=False):
                 if strict and not tile.written[index]:
                     raise ModelError(f"tile {tile.index} point ({x}, {y}, {z}) is read before it is written")
                 point = tile.points[index]
+                if tile.parity[index]:
+                    parity_slices |= 1 << slice_index
                 column_sums[0] += signed(point, 16) * x_weights[x_tap]
                 column_sums[1] += signed(point >> 16, 16) * x_weights[x_tap]
             for part in range(2):
@@ -220,7 +227,37 @@ def interpolate(tables, tile, word, strict=False):
         start=(x_start, y_start, z_start if mode == MODE_3D else None),
         out_of_tile=(x_outside, y_outside, z_outside),
         clamps=frozenset(clamps),
+        parity_slices=parity_slices,
     )
+
+
+# PARITY REPORT
+class ParityReport:
+    """STATUS.PERR and PERR_INFO of F0."""
+
+    def __init__(self):
+        self.perr = False
+        self.tag = 0
+        self.slices = 0
+        self.multi = False
+
+    @property
+    def info(self):
+        return int(self.multi) << 20 | self.slices << 16 | self.tag
+
+    # A failure loads the report when PERR is clear or is being cleared in the same cycle,
+    # else it only sets MULTI. A set and a clear in one cycle leave PERR set.
+    def fail(self, tag, slices, clearing=False):
+        if not self.perr or clearing:
+            self.tag = tag & 0xFFFF
+            self.slices = slices & 0xF
+            self.multi = False
+        else:
+            self.multi = True
+        self.perr = True
+
+    def clear(self):
+        self.perr = False
 
 
 # ENGINE
@@ -245,6 +282,28 @@ class Engine:
         self.tile_ends = 0
         self.pending = collections.deque()
         self.results = []
+        # F0: PERR_INJECT, the report and the stored parity (bit 0 a wrong I bit, bit 1 a
+        # wrong Q bit). The buffer init after a core reset writes zero with good parity.
+        self.perr_inject = 0
+        self.report = ParityReport()
+        self.clear_meets_failure = False
+        self.parity = [[0] * TILE_POINTS, [0] * TILE_POINTS]
+        if stepping == "f0":
+            self.written = [[True] * TILE_POINTS, [True] * TILE_POINTS]
+
+    # The core reset keeps the tables. A0 to E1 keep the buffers' contents through it, and F0
+    # zeroes them with good parity.
+    def core_reset(self):
+        tables = self.tables
+        buffers = self.buffers
+        written = self.written
+        parity = self.parity
+        self.__init__(self.strict, self.stepping)
+        self.tables = tables
+        if self.stepping != "f0":
+            self.buffers = buffers
+            self.written = written
+            self.parity = parity
 
     def write_table(self, table, row, value):
         self.tables.write(table, row, value)
@@ -252,10 +311,10 @@ class Engine:
     def write_mode(self, mode):
         self.mode = mode & 1
 
-    # CFG bit 1 exists in E1 only and reads 0 before.
+    # CFG bit 1 exists from E1 on and reads 0 before.
     def write_cfg(self, value):
         self.write_mode(value)
-        self.late_release = self.stepping == "e1" and bool(value & 2)
+        self.late_release = self.stepping in LATE_RELEASE_STEPPINGS and bool(value & 2)
 
     def read_cfg(self):
         return self.mode | int(self.late_release) << 1
@@ -270,8 +329,28 @@ class Engine:
     def clear_saturation(self):
         self.saturation = False
 
+    # PERR_INJECT exists in F0 alone and reads 0 before.
+    def write_perr_inject(self, value):
+        self.perr_inject = value & 0x3331 if self.stepping == "f0" else 0
+
+    def read_perr_info(self):
+        return self.report.info
+
+    # A clear that meets a failure is applied together with the next failing result.
+    def clear_perr(self, meets_failure=False):
+        if meets_failure:
+            self.clear_meets_failure = True
+        else:
+            self.report.clear()
+
+    def inject_bits(self, beat, lane):
+        value = self.perr_inject
+        if value & 1 and (value >> 8) & 3 == beat % 4 and (value >> 4) & 3 == lane:
+            return (value >> 12) & 3
+        return 0
+
     def release_delay(self, mode, late_release=None):
-        if self.stepping != "e1":
+        if self.stepping not in LATE_RELEASE_STEPPINGS:
             return RELEASE[self.stepping][mode]
         if late_release is None:
             late_release = self.late_release
@@ -292,6 +371,7 @@ class Engine:
             index = self.beat * LANES + lane
             self.buffers[buffer][index] = (data >> (32 * lane)) & 0xFFFFFFFF
             self.written[buffer][index] = True
+            self.parity[buffer][index] = self.inject_bits(self.beat, lane)
         if not last and self.beat < TILE_BEATS - 1:
             self.beat += 1
             return
@@ -303,6 +383,7 @@ class Engine:
             points=list(self.buffers[buffer]),
             written=list(self.written[buffer]),
             beats=self.beat + 1,
+            parity=list(self.parity[buffer]),
             length_error=last and self.beat < TILE_BEATS - 1,
         )
         self.fill_length_error |= tile.length_error
@@ -329,8 +410,11 @@ class Engine:
             # B1 sets HALO for an issued sample whose window leaves the tile (z only in 3D).
             if self.stepping != "a0" and any(result.out_of_tile):
                 self.halo = True
-            if self.stepping == "e1" and result.clamps & TOP_CLAMPS:
+            if self.stepping in LATE_RELEASE_STEPPINGS and result.clamps & TOP_CLAMPS:
                 self.saturation = True
+            if self.stepping == "f0" and result.parity_slices:
+                self.report.fail(result.tag, result.parity_slices, self.clear_meets_failure)
+                self.clear_meets_failure = False
             self.results.append(result)
 
     def finish(self):
@@ -407,8 +491,10 @@ def main():
     summary = f"results {len(engine.results)} tiles {len(engine.tiles)} fill_len_err {int(engine.fill_length_error)}"
     if options.stepping != "a0":
         summary += f" halo {int(engine.halo)}"
-    if options.stepping == "e1":
+    if options.stepping in LATE_RELEASE_STEPPINGS:
         summary += f" sat {int(engine.saturation)}"
+    if options.stepping == "f0":
+        summary += f" perr {int(engine.report.perr)} perr_info {engine.read_perr_info():06x}"
     print(summary)
 
     if options.expected:

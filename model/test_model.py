@@ -21,8 +21,8 @@ def table_row(taps):
     return value
 
 
-def make_engine(x_taps, yz_taps, strict=False):
-    engine = model.Engine(strict)
+def make_engine(x_taps, yz_taps, strict=False, stepping="a0"):
+    engine = model.Engine(strict, stepping)
     for row in range(64):
         engine.write_table(model.X_TABLE, row, table_row(x_taps))
         engine.write_table(model.YZ_TABLE, row, table_row(yz_taps))
@@ -606,7 +606,7 @@ class SteppingE1Test(unittest.TestCase):
 
     def test_identity(self):
         self.assertEqual([model.Engine(stepping=stepping).identity for stepping in model.STEPPINGS],
-                         [0x4752_4401, 0x4752_4401, 0x4752_4402])
+                         [0x4752_4401, 0x4752_4401, 0x4752_4402, 0x4752_4403])
 
     def test_results_and_halo_as_b1(self):
         words = [sample_word(coordinate(x), coordinate(y), tag=n) for n, (x, y) in enumerate(((0, 63), (5, 9), (62, 1)))]
@@ -627,6 +627,176 @@ class SteppingE1Test(unittest.TestCase):
             results = [[result.word for result in model.run_file(cases / f"{name}.stim.hex", stepping=stepping).results]
                        for stepping in ("b1", "e1")]
             self.assertEqual(results[0], results[1], name)
+
+
+class SteppingF0Test(unittest.TestCase):
+    def make(self, mode=MODE_2D, strict=False):
+        engine = make_engine([8192] * 4, [8192] * 4, strict, "f0")
+        engine.write_mode(mode)
+        return engine
+
+    @staticmethod
+    def inject_value(slice_index, bank, halves):
+        return 1 | slice_index << 4 | bank << 8 | halves << 12
+
+    # A window over x 0 to 3 and y 0 to 3, in 3D over z 0 to 3.
+    def corner_word(self, tag, mode=MODE_2D):
+        return sample_word(coordinate(1), coordinate(1), coordinate(1) if mode == MODE_3D else 0, tag)
+
+    def test_identity(self):
+        self.assertEqual(model.Engine(stepping="f0").identity, 0x4752_4403)
+
+    def test_buffers_zero_after_reset(self):
+        # a one-beat tile, then a window that reads points no beat has written
+        engine = self.make(strict=True)
+        engine.fill(beat_data(MODE_2D, 0, uniform), True)
+        engine.sample(sample_word(coordinate(20), coordinate(20), tag=TILE_END))
+        result = engine.finish()[0]
+        self.assertEqual((result.i, result.q, result.parity_slices), (0, 0, 0))
+        strict_e1 = make_engine([8192] * 4, [8192] * 4, True, "e1")
+        strict_e1.fill(beat_data(MODE_2D, 0, uniform), True)
+        with self.assertRaises(model.ModelError):
+            strict_e1.sample(sample_word(coordinate(20), coordinate(20), tag=TILE_END))
+
+    def test_core_reset_contents(self):
+        for stepping, expected in (("e1", 32768), ("f0", 0)):
+            engine = make_engine([8192] * 4, [8192] * 4, stepping=stepping)
+            fill_tile(engine, MODE_2D, uniform)
+            engine.write_perr_inject(self.inject_value(0, 0, 3))
+            engine.core_reset()
+            self.assertEqual((engine.mode, engine.perr_inject), (MODE_2D, 0))
+            engine.fill(beat_data(MODE_2D, 0, lambda x, y, z: (0, 0)), True)
+            engine.sample(sample_word(coordinate(20), coordinate(20), tag=TILE_END))
+            result = engine.finish()[0]
+            self.assertEqual((result.i, result.parity_slices), (expected, 0), stepping)
+
+    def test_injection_every_slice_bank_and_half(self):
+        for mode in (MODE_2D, MODE_3D):
+            for slice_index in range(4):
+                for bank in range(4):
+                    for halves in (1, 2, 3):
+                        engine = self.make(mode)
+                        engine.write_perr_inject(self.inject_value(slice_index, bank, halves))
+                        fill_tile(engine, mode, uniform, last_beat=3)
+                        engine.sample(self.corner_word(7, mode))
+                        engine.sample(sample_word(coordinate(5), coordinate(1), coordinate(1), 8))
+                        engine.sample(self.corner_word(9 | TILE_END, mode))
+                        results = engine.finish()
+                        key = (mode, slice_index, bank, halves)
+                        self.assertEqual([result.parity_slices for result in results],
+                                         [1 << slice_index, 0, 1 << slice_index], key)
+                        self.assertTrue(engine.report.perr, key)
+                        self.assertEqual(engine.read_perr_info(), 1 << 20 | 1 << (16 + slice_index) | 7, key)
+
+    def test_data_unchanged_by_injection(self):
+        words = [sample_word(coordinate(x), coordinate(y), tag=n) for n, (x, y) in enumerate(((1, 1), (2, 3), (63, 0)))]
+        outcomes = []
+        for value in (0, self.inject_value(2, 1, 3)):
+            engine = self.make()
+            engine.write_perr_inject(value)
+            fill_tile(engine, MODE_2D, lambda x, y, z: (x * 37 - y, y * 11))
+            for word in words:
+                engine.sample(word)
+            outcomes.append([result.word for result in engine.finish()])
+        self.assertEqual(outcomes[0], outcomes[1])
+
+    def test_zero_weight_taps_count(self):
+        # x window from -1: tap 0 reads x = 63, outside the tile, with weight zero
+        engine = self.make()
+        engine.write_perr_inject(self.inject_value(1, 3, 1))
+        fill_tile(engine, MODE_2D, uniform)
+        engine.sample(sample_word(coordinate(0), coordinate(1), tag=3 | TILE_END))
+        self.assertEqual(engine.finish()[0].parity_slices, 0b0010)
+
+    def test_partial_3d_plane_three_alone(self):
+        engine = self.make(MODE_3D)
+        engine.write_perr_inject(self.inject_value(2, 1, 3))
+        fill_tile(engine, MODE_3D, uniform)
+        engine.write_perr_inject(0)
+        engine.sample(sample_word(coordinate(5), coordinate(5), coordinate(5), TILE_END | 1))
+        fill_tile(engine, MODE_3D, uniform, last_beat=3)
+        engine.sample(sample_word(0, 0, 0, TILE_END | NO_SAMPLE))
+        fill_tile(engine, MODE_3D, uniform, last_beat=767)
+        for tag, z_start in ((2, 8), (3, 9), (4, -1), (5, 7), (6 | TILE_END, 12)):
+            engine.sample(sample_word(coordinate(5), coordinate(5), coordinate(z_start + 1), tag))
+        results = engine.finish()
+        self.assertEqual([result.parity_slices for result in results], [4, 0, 4, 4, 0, 4])
+
+    def test_partial_2d_rows(self):
+        engine = self.make()
+        for part in range(4):
+            engine.write_perr_inject(self.inject_value(part, 2, 1))
+            for beat in range(256 * part, 256 * part + 256):
+                engine.fill(beat_data(MODE_2D, beat, uniform), beat == 1023)
+        engine.write_perr_inject(0)
+        engine.sample(sample_word(0, 0, 0, TILE_END | NO_SAMPLE))
+        fill_tile(engine, MODE_2D, uniform, last_beat=3)
+        engine.sample(sample_word(0, 0, 0, TILE_END | NO_SAMPLE))
+        fill_tile(engine, MODE_2D, uniform, last_beat=511)
+        for tag, y_start in ((1, 31), (2, 47), (3, 48), (4, 44), (5, 28), (6 | TILE_END, 12)):
+            engine.sample(sample_word(coordinate(9), coordinate(y_start + 1), tag=tag))
+        self.assertEqual([result.parity_slices for result in engine.finish()], [4, 0, 8, 4, 0, 0])
+
+    def test_rewritten_word_passes(self):
+        engine = self.make()
+        engine.write_perr_inject(self.inject_value(0, 0, 3))
+        fill_tile(engine, MODE_2D, uniform, last_beat=3)
+        engine.write_perr_inject(0)
+        engine.sample(self.corner_word(1 | TILE_END))
+        fill_tile(engine, MODE_2D, uniform, last_beat=3)
+        engine.sample(sample_word(0, 0, 0, TILE_END | NO_SAMPLE))
+        fill_tile(engine, MODE_2D, uniform, last_beat=3)
+        engine.sample(self.corner_word(2 | TILE_END))
+        self.assertEqual([result.parity_slices for result in engine.finish()], [1, 0])
+
+    def test_no_sample_reads_nothing(self):
+        engine = self.make()
+        engine.write_perr_inject(self.inject_value(0, 0, 3))
+        fill_tile(engine, MODE_2D, uniform, last_beat=3)
+        engine.sample(sample_word(coordinate(1), coordinate(1), tag=TILE_END | NO_SAMPLE))
+        engine.finish()
+        self.assertFalse(engine.report.perr)
+
+    def test_report_rules(self):
+        report = model.ParityReport()
+        report.fail(0x11, 0b0001)
+        report.fail(0x12, 0b0010)
+        self.assertEqual((report.perr, report.info), (True, 1 << 20 | 0b0001 << 16 | 0x11))
+        report.clear()
+        self.assertEqual((report.perr, report.info), (False, 1 << 20 | 0b0001 << 16 | 0x11))
+        report.fail(0x13, 0b0100)
+        self.assertEqual(report.info, 0b0100 << 16 | 0x13)
+        # a clear that meets a failure keeps PERR and takes the new tag
+        report.fail(0x14, 0b1000, clearing=True)
+        self.assertEqual((report.perr, report.info), (True, 0b1000 << 16 | 0x14))
+
+    def test_clear_meets_failure(self):
+        engine = self.make()
+        engine.write_perr_inject(self.inject_value(3, 0, 2))
+        fill_tile(engine, MODE_2D, uniform, last_beat=3)
+        engine.sample(self.corner_word(1))
+        engine.clear_perr(meets_failure=True)
+        engine.sample(self.corner_word(2 | TILE_END))
+        engine.finish()
+        self.assertEqual((engine.report.perr, engine.read_perr_info()), (True, 0b1000 << 16 | 2 | TILE_END))
+
+    def test_injection_in_earlier_steppings(self):
+        engine = make_engine([8192] * 4, [8192] * 4, stepping="e1")
+        engine.write_perr_inject(self.inject_value(0, 0, 3))
+        fill_tile(engine, MODE_2D, uniform, last_beat=3)
+        engine.sample(self.corner_word(1 | TILE_END))
+        results = engine.finish()
+        self.assertEqual((engine.perr_inject, results[0].parity_slices, engine.report.perr), (0, 0, False))
+
+    def test_results_as_e1(self):
+        cases = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+        for name in ("model_kb_2d", "model_mode_mix", "model_saturation"):
+            engines = [model.run_file(cases / f"{name}.stim.hex", stepping=stepping) for stepping in ("e1", "f0")]
+            self.assertEqual([result.word for result in engines[0].results],
+                             [result.word for result in engines[1].results], name)
+            self.assertEqual((engines[0].halo, engines[0].saturation, engines[0].release_delays),
+                             (engines[1].halo, engines[1].saturation, engines[1].release_delays), name)
+            self.assertFalse(engines[1].report.perr, name)
 
 
 if __name__ == "__main__":
