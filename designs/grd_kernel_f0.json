@@ -64,13 +64,13 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=sparse",
+      "+test=sparse,parity_init",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=tlast",
-      "+test=edges",
-      "+test=backtoback",
-      "+test=registers",
+      "+test=tlast,parity_partial",
+      "+test=edges,parity_inject",
+      "+test=backtoback,parity_bounds",
+      "+test=registers,parity_clear,parity_resets",
       "+test=vectors",
       "+test=overlap,late_release,drain_write",
       "+test=halo,saturation,e1_resets"

@@ -300,3 +300,25 @@ fails = "bench"
 [[fault]]
 patch = "$build/f0/faults/e1_fault_weighted_tap_missing.patch"
 fails = "bench"
+
+# The buffer init taking its buffer from the fill's write buffer, so buffer 1 is never zeroed
+# (Smithsonite-GRD design review, row F35).
+[[fault]]
+patch = "$build/f0/faults/f0_fault_init_one_buffer.patch"
+fails = "bench"
+
+# PERR_INFO loaded only while PERR is clear, so a clear that meets a failure keeps the old
+# report (Smithsonite-GRD design review, row F32).
+[[fault]]
+patch = "$build/f0/faults/f0_fault_info_load_clear.patch"
+fails = "bench"
+
+# The 3D report keeping plane 0's flags alone (Smithsonite-GRD design review, row F34).
+[[fault]]
+patch = "$build/f0/faults/f0_fault_plane_zero_only.patch"
+fails = "bench"
+
+# The injection's bank compared with the wrong beat bits (Smithsonite-GRD design review, row F34).
+[[fault]]
+patch = "$build/f0/faults/f0_fault_inject_wrong_bank.patch"
+fails = "bench"
