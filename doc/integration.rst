@@ -361,6 +361,80 @@ Software that reads ``STATUS`` must mask bit 2 on E0 (it reads 0 there) and
 may test it on E1. The interface's section on E1 gives the exact timing of
 each bit.
 
+Derivative F0
+-------------
+
+Derivative F0 is E1 with parity-protected tile buffers, laid out anew on every
+layer. Period, port budgets in ns, ``reg_clk``, resets, shift mode, chains and
+power goals are E1's. What changes for the chip is the outline, the pin
+positions, the feed points and M7 bands over the wider outline, the clock pin
+delays, the registers, the figure after a core reset, and power.
+
+- Outline: 359.802 x 117.45 um (42,259 um2, 3.06:1), against E0's 349.056 x
+  117.45 um. The kernel keeps E0's 79.596 x 102.06 um at x = 2.688 um; the
+  slices are 66.69 x 102.06 um at x = 84.288, 153.024, 221.76 and 290.496
+  um, all on the spine at y = 12.672 um. F0 does not drop into E0's slot.
+- Pins: every signal pin keeps its name, edge, layer and order along its edge
+  against E0's abstract; only positions change. The west and east pins keep
+  E0's places. The north and south pins spread over the longer edges:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 30 30
+
+     * - Pins (edge)
+       - E0 span (um)
+       - F0 span (um)
+     * - ``fill_tdata[31:0]`` (north)
+       - 115.068 to 118.044
+       - 116.412 to 119.436
+     * - ``fill_tdata[63:32]`` (north)
+       - 181.116 to 184.092
+       - 185.148 to 188.172
+     * - ``fill_tdata[95:64]`` (north)
+       - 247.164 to 250.140
+       - 253.884 to 256.908
+     * - ``fill_tdata[127:96]`` (north)
+       - 313.212 to 316.188
+       - 322.620 to 325.644
+     * - ``fill_tvalid``, ``fill_tlast``, ``fill_tready`` (north)
+       - 214.524 to 214.716
+       - 219.900 to 220.092
+     * - ``clk``, ``rst_n``, ``scan_*``, ``test_mode`` (south)
+       - 2.076 to 315.900
+       - 2.076 to 325.692
+
+  ``make check-f0-pins`` compares the hand-off LEF of F0's top with E0's, and
+  ``make check-f0-pins-selftest`` expects it to fail on a copy with two pins
+  swapped.
+- Feed points: where the chip's M8 lines at y = 6 + 24 k (VDD) and 18 + 24 k
+  um (VSS) cross the top's M7 landing straps over the 359.802 um width;
+  ``signoff/grd_top_f0.toml`` lists them. The slice's own run is fed at the
+  landing points of the worst of its four positions for each rail, and ``make
+  f0-ir-slices`` runs all four.
+- M7 reservation: the bands keep their grid from the outline's origin (8 um
+  at a 24 um pitch from x = 16 um), 15 bands over 359.802 um. They fall 3.7,
+  7.0, 10.2 and 13.5 um from the west edges of slices 0 to 3.
+- Clock: the median latency from the clock pin is 128.4 ps in the kernel
+  (E0 135.2 ps) and 147.5 ps in the slice (E0 130.9 ps). The chip balances
+  ``clk`` as one pin, as before.
+- Registers: ``STATUS`` bit 3 ``PERR``, ``PERR_INFO`` (0x44) with the tag and
+  slices of the first failing result and ``MULTI``, ``PERR_INJECT`` (0x45) for
+  a test of the path from software, and ``ID`` 0x4752_4403. Software that
+  handles ``PERR`` reads ``PERR_INFO`` and then writes 1 to ``STATUS`` bit 3;
+  a failure that meets the clear is reported with its own tag. The data of a
+  failing result is delivered unchanged, on time.
+- Reset: after every core reset the block zeroes both tile buffers, so
+  ``fill_tready`` rises 511 cycles later than in E1: with edges counted from
+  the first rising edge of ``clk`` after ``rst_n`` rises, it is high from edge
+  516 on. A fill source that waits for ``fill_tready`` needs no change; one
+  that times its first beat from the reset must allow for the 516 edges.
+  Words of the sample stream are taken as in E1 and wait for the first full
+  buffer.
+- The kernel's memories (the sample queue and the weight tables) are not
+  protected, because the kit has no wider variant of either. A bit error
+  there is not reported.
+
 Hand-off views
 --------------
 

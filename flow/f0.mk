@@ -71,3 +71,13 @@ f0-layout: f0-partitions
 	@$(F0_MAKE) gds-grd_top
 
 .PHONY: f0-rtl f0-partitions f0-layout
+
+# PICTURES
+# Each partition's placement and the top's routed wiring on M4, M6 and M7 over the partitions.
+f0-images: f0-rtl
+	@$(F0_MAKE) image-grd_slice image-grd_kernel image-final-grd_top
+	@mkdir -p doc/f0
+	cp $(F0_BUILD)/grd_slice/pnr/grd_slice.png $(F0_BUILD)/grd_kernel/pnr/grd_kernel.png doc/f0/
+	cp $(F0_BUILD)/grd_top/pnr/grd_top_final.png doc/f0/grd_top.png
+
+.PHONY: f0-images
