@@ -495,5 +495,110 @@ with an E in front. The plan was fixed for each before E1 was built.
        ``saturation`` test (column sum clamps in 2D and 3D with ``SAT``
        clear)
 
+Derivative F0 review
+--------------------
+
+The F0 plan (Smithsonite-GRD architecture, section "Derivative F0:
+parity-protected tile buffers (other memories)") was reviewed against the
+requirements, the plan and E1's RTL of the slice, the fill controller, the
+register crossing and the spine. The eight findings keep the review's
+numbers with an F in front. The plan was fixed for each before F0 was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 26 8 24 24
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F32
+     - A clear that meets a failure leaves a stale tag
+     - ``PERR`` is set with tag A; the host reads A and writes 1 to
+       ``STATUS`` bit 3, and a failing result B arrives in the cycle of the
+       clear. The set wins, but ``PERR_INFO`` loads only with ``PERR`` clear,
+       so it keeps A and sets ``MULTI``, and B is lost.
+     - serious
+     - a failing result loads ``PERR_INFO`` when ``PERR`` is clear or being
+       cleared in that cycle; the specification states it
+     - the F0 bench's ``parity_clear`` test (a clear swept one cycle at a time
+       across a failure, the tag read back); the planted fault
+       ``f0_fault_info_load_clear`` fails it
+   * - F33
+     - The report's wires push the spine over budget
+     - With the registers at the west end and the qualification where results
+       are made, the tag, the slice bits and a strobe cross the spine back
+       west: about 277 of 328 usable tracks.
+     - serious
+     - one flag a slice travels west, retimed, and meets the kernel's own tag
+       and z weight words where they leave the kernel
+     - the F0 top's global route (one track of overflow left, as E0, and none
+       after detailed routing) and ``make f0-spine-tracks`` (peak 274 routed
+       M4/M6 nets at a cut, E0 286); the bench's ``parity_inject`` checks the
+       tag and slice bits that the line-up gives
+   * - F34
+     - The injection tests cannot see a 3D result that drops planes
+     - A whole bank injected for a whole tile makes every plane fail, so a
+       top that keeps only plane 0's flag, or loses planes 1 to 3 to the next
+       sample, passes; the ``PERR_INJECT`` bound is never tried.
+     - serious
+     - partial cases (a 3D tile closed at beat 767 so that plane 3 alone
+       fails, a 2D tile closed at beat 511 failing in one slice) and a write
+       at each edge of the bound
+     - the F0 bench's ``parity_partial`` and ``parity_bounds`` tests; the
+       planted faults ``f0_fault_plane_zero_only`` and
+       ``f0_fault_inject_wrong_bank`` fail them
+   * - F35
+     - The init test cannot catch an init that misses buffer 1
+     - An init decoded under the fill's buffer zeroes buffer 0 only, the
+       planned early-closed tile goes to buffer 0, and every locked test
+       fills buffer 1 completely; a random model word also passes one time in
+       four.
+     - serious
+     - the model powers up with both parity bits wrong in every word; after a
+       core reset a one-beat tile closes in each buffer and windows cover all
+       256 word addresses of each
+     - the F0 bench's ``parity_init`` test and the locked runs with no
+       ``PERR``; the planted faults ``f0_fault_init_one_buffer`` and
+       ``f0_fault_inject_init_writes`` fail them
+   * - F36
+     - The init exceeds the workload's peak current
+     - Writing all eight banks of a slice per cycle clocks eight macro pins,
+       about 45 mW a slice against about 31 mW in the workload, which the
+       static analysis does not see.
+     - minor
+     - the init writes one buffer at a time, four banks a cycle, over 512
+       cycles
+     - the interface's fill_tready figure (edge 516), checked by the F0 bench
+       after every core reset, and the IR runs at the four slice positions
+   * - F37
+     - Two figures wrong
+     - The parity logic is 3.3% of the slice's cells, not 1%, and the bank
+       read is not the slice's tightest stage.
+     - minor
+     - figures corrected; the check trees sit by the read data registers,
+       away from the lane rows
+     - the F0 slice's placed timing (worst path lane product to column sum)
+       and sign-off's slack check on grd_slice_f0
+   * - F38
+     - The power estimate leaves out two items
+     - The 256x34's 2.25 mW figure and the init inside the workload window
+       add about 1.6 mW a slice, about 31.2 mW against 32.0 mW.
+     - minor
+     - stated in the plan; the check flops gated by the read valid if the
+       power report asks
+     - sign-off's power goal on grd_slice_f0
+   * - F39
+     - The locked tests' expectations change on F0
+     - The locked bench expects ``fill_tready`` within 5 cycles of a core
+       reset and keeps the buffers' contents across it.
+     - minor
+     - the F0 bench patch names both changes and changes nothing else in the
+       locked tests
+     - the F0 bench on the RTL (sign-off's bench check) and on the routed
+       netlists (its gatesim check)
+
 Later work that changes the architecture is reviewed in the same way before
 it lands, and its findings are added to these tables.

@@ -791,7 +791,7 @@
 +      load_directed_rows();
 +      fill_both_buffers();
 +      reg_read(ADDR_ID, rdata);
-+      if (rdata != 32'h4752_4402) fail($sformatf("ID read %h, expected 47524402", rdata));
++      if (rdata != ID_WORD) fail($sformatf("ID read %h, expected %h", rdata, ID_WORD));
 +
 +      // Core reset alone in mid traffic, with LATE_RELEASE and SAT set, and both bits read in
 +      // accesses that wait for the release.
