@@ -20,6 +20,7 @@ include flow/d0.mk
 include flow/e0.mk
 include eco/e1.mk
 include flow/e1.mk
+include eco/e1_proof.mk
 include flow/f0.mk
 
 BUILD ?= build
@@ -209,6 +210,10 @@ bench:
 bench-e1: e1-rtl
 	$(SIGNOFF) run signoff/grd_top_e1.toml --only lock,design,bench --out $(BUILD)/signoff/grd_top_e1.bench
 
+# The reference model's own tests, of every stepping.
+model:
+	$(PYTHON) model/test_model.py
+
 # The F0 bench on the F0 RTL; its mutants run in the F0 sign-off.
 bench-f0: f0-rtl
 	$(SIGNOFF) run signoff/grd_top_f0.toml --only lock,design,bench --out $(BUILD)/signoff/grd_top_f0.bench
@@ -242,7 +247,8 @@ SIGNOFF_OWN_CHECKS := $(SIGNOFF_LEVEL_CHECKS) eq-b1 check-eco-b1 check-eco-b1-se
   $(addprefix d0-,$(SIGNOFF_LEVEL_CHECKS) eq-routed) check-d0-pins check-d0-pins-selftest \
   check-d0-gating check-d0-gating-selftest \
   $(addprefix e0-,$(SIGNOFF_LEVEL_CHECKS) eq-routed) check-e0-pins check-e0-pins-selftest check-e0-gating \
-  $(addprefix e1-,$(E1_LEVEL_CHECKS) eq-routed) check-eco-e1 check-eco-e1-selftest check-xor-e1 check-xor-e1-selftest \
+  $(addprefix e1-,$(E1_LEVEL_CHECKS) eq-routed mutant-proof mutant-proof-selftest) check-eco-e1 check-eco-e1-selftest \
+  check-xor-e1 check-xor-e1-selftest \
   $(addprefix f0-,$(SIGNOFF_LEVEL_CHECKS) eq-routed) check-f0-pins check-f0-pins-selftest check-f0-gating \
   check-f0-gating-selftest
 
@@ -260,7 +266,7 @@ signoff:
 # The layout provides the slice's flow through global placement and the floorplan check.
 CI_LAYOUT ?= ci-layout
 
-CI_STEPS := tools bench bench-e1 synth $(CI_LAYOUT) checks-ci eq-grd_slice early
+CI_STEPS := tools model bench bench-e1 bench-f0 synth $(CI_LAYOUT) checks-ci eq-grd_slice early
 
 # Every step runs even after one fails, so that a run shows all that is broken.
 ci:
@@ -270,5 +276,5 @@ ci:
 	  else echo "ci: $$step failed"; failed=$$((failed + 1)); fi; \
 	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: synth eq-grd_slice eq-routed early ir-slices spine-tracks bench bench-e1 bench-f0 signoff ci FORCE
+.PHONY: synth eq-grd_slice eq-routed early ir-slices spine-tracks model bench bench-e1 bench-f0 signoff ci FORCE
 FORCE:

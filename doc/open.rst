@@ -79,17 +79,16 @@ Stepping E1
 - E1's kernel keeps E0's hold of +4.5 ps at FF, and its top's setup at SS
   fell from +70.9 to +60.4 ps on E0's path into the z stage's sum, whose
   weighted-plane select now also drives a spare NAND (run e1-8).
-- Sign-off's mutants of the E1 RTL landed once in E1's changed lines, in
-  the top, and were caught. A script that mutated each of the 29 operator
-  sites on the changed lines left two survivors, OR for AND in the slice
-  sum's valid of its I and Q taps: the two pair sums' valids were equal in
-  every cycle of five bench runs, which makes those mutants equivalent, but
-  this was not proved.
-- The ``e1_resets`` test lets a register port reset meet a ``STATUS`` write
-  at every phase; the outcome of finding E30 (the kernel's bits cleared and
-  ``SAT`` kept) was seen once in 12 phases when the test ran alone, and not
-  in the merged bench run that sign-off uses, so that run checks it as
-  allowed without reaching it.
+- A script that mutated each of the 29 operator sites on E1's changed lines
+  left two survivors, AND in place of OR in the valid of the slice sum's I
+  and Q taps. Both are proved equal to the E1 RTL (``make
+  e1-mutant-proof``, `e1-mutant-proof <../runs/e1-mutant-proof.rst>`__),
+  because the two pair sums' valids are equal in every cycle after a reset.
+  The proof is an induction by SymbiYosys over the top with the slices' RTL
+  and the kernel, lanes and y weighting left free, and the first three
+  ``clk`` edges of a reset are covered by argument. It stands in for the
+  equivalence checker, which gave no answer on these mutants in four
+  attempts (`tools <../tools/README.rst>`__).
 - ``SAT`` is specified as set at most eight cycles after the ``res_valid``
   of the clamped sample, the bound that the bench checks; its taps reach
   the sticky flop two or three cycles after the clamp.

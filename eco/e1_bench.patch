@@ -64,7 +64,7 @@
    // The core reset clears the flag with the model's flush. Words issued in test mode are not
 --- a/tb/grd_tb_e1.svh
 +++ b/tb/grd_tb_e1.svh
-@@ -0,0 +1,869 @@
+@@ -0,0 +1,896 @@
 +  // STEPPING E1
 +  localparam int CFG_LATE_RELEASE = 1;
 +  localparam int STATUS_SAT = 2;
@@ -894,6 +894,33 @@
 +      end
 +      $display("INFO STATUS write of 7 met by the register port reset: all kept %0d, all cleared %0d, kernel bits cleared and SAT kept %0d, SAT cleared alone %0d",
 +               outcomes[1][1], outcomes[0][0], outcomes[0][1], outcomes[1][0]);
++
++      // The port takes the write at the reg_clk edge after reg_req rises, the two-stage
++      // synchronizer carries it over the next two clk edges, and the core half raises the core
++      // access on the third. The kernel takes the access on the fourth edge and clears its bits
++      // and answers on the fifth, and the answer clears SAT on the sixth. A register port reset
++      // asserted just after the third edge reaches the core half on the fourth (at once, then one
++      // flop) and clears it on the fifth, so the kernel performs the write and its answer is never
++      // seen. Any assertion between the second and the fourth edge gives this outcome, a window
++      // that the phases above, half a reg_clk period apart, seldom meet.
++      set_sticky_bits();
++      id = reg_post(1'b1, ADDR_STATUS, 32'h0000_0007);
++      while (reg_accesses[id].time_req == 0) @(posedge reg_clk);
++      repeat (3) @(posedge clk);
++      fork
++        reg_reset(4);
++        begin
++          #1.0;
++          status_id = reg_post(1'b0, ADDR_STATUS, 32'd0);
++        end
++      join
++      reg_wait(status_id);
++      rdata = reg_accesses[status_id].rdata;
++      if (rdata[STATUS_FILL_LEN_ERR] || rdata[STATUS_HALO] || !rdata[STATUS_SAT]) begin
++        fail($sformatf("STATUS %h after a write of 7 met by the register port reset just after its core access started, expected FILL_LEN_ERR and HALO cleared and SAT set",
++                       rdata));
++      end
++      $display("INFO STATUS write of 7 met by the register port reset after the third clk edge: kernel bits cleared and SAT kept");
 +      reg_write(ADDR_STATUS, 32'h0000_0007);
 +      reg_read(ADDR_STATUS, rdata);
 +      if (rdata[2:0] != 3'b000) fail($sformatf("STATUS %h after a write of 7", rdata));
