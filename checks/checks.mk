@@ -17,7 +17,9 @@ KIT_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS := $(CHECKS_BUILD)/cells/asap7_cells.v
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-SRAM_MODELS := $(CHECKS_ROOT)/tb/macros
+# F0's bench carries the model of its 256x34 bank; F0's own make passes it, and a check called
+# with STEPPING=f0 alone takes it from F0's build.
+SRAM_MODELS := $(if $(filter f0,$(STEPPING)),$(abspath $(BUILD))/f0/tb/macros,$(CHECKS_ROOT)/tb/macros)
 RTL_FILES = $(addprefix $(CHECKS_ROOT)/,$(call design_files,$(1)))
 
 placed_dir = $(abspath $(BUILD))/$(1)/pnr
