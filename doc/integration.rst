@@ -434,6 +434,9 @@ delays, the registers, the figure after a core reset, and power.
 - The kernel's memories (the sample queue and the weight tables) are not
   protected, because the kit has no wider variant of either. A bit error
   there is not reported.
+- Power: about 144 mW on the locked workload at 892 ps (E0 139 mW): each
+  slice 30.6 mW, the kernel 18.2 mW and the top's own logic the rest. The
+  figures rest on the SRAMs' typical-only views and are estimates.
 
 Hand-off views
 --------------

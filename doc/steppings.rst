@@ -186,10 +186,33 @@ E0's build stay as they are.
   the z stage's sum, whose weighted-plane select now also drives a spare
   NAND.
 
+Derivative F0
+-------------
+
+F0 is E1 with parity-protected tile buffers on the 256x34 bank, laid out
+anew on every layer (see the plan's Derivative F0 and the interface's). Its
+RTL is E1's with the two patches of ``steppings/`` and its bench E1's with
+``steppings/f0_bench.patch``, both made in ``build/f0`` (``make f0-rtl``);
+A0 to E1 and their builds stay as they are.
+
+- ``make f0-layout`` builds every level to GDS and views. The kernel keeps
+  E0's floorplan, the slices are sized from the top's die area goal (66.69
+  um wide) and the top takes E0's pins in their order (359.802 x 117.45 um).
+- ``make bench-f0`` runs the F0 bench on the F0 RTL (about 80 s): the twelve
+  runs of E1 with the tests of the parity rule, the init after a core reset,
+  injection, the partial 3D and 2D cases, the injection bound, the clear that
+  meets a failure and the resets. The locked tests change in two named points
+  only, the ``fill_tready`` figure after a core reset and the zeroed buffers.
+- ``make check-f0-gating`` proves the 256x34 wrapper's gate against the
+  256x32 reference two bits wider, and ``make check-f0-pins`` compares the
+  top's abstract with E0's.
+- ``make f0-images`` draws each level into ``doc/f0/``, and ``make
+  f0-spine-tracks`` counts the routed top's nets across the spine.
+
 Hand-off
 --------
 
-``make handoff`` writes the views of A0, B1, C0, D0, E0 and E1. The
+``make handoff`` writes the views of A0, B1, C0, D0, E0, E1 and F0. The
 `Smithsonite-GRD integration notes <integration.rst>`__ list each view, how
 it is made and what the chip must do: the feed points, the M7 reservation,
 the fill neighbor's approval of B1's early release, the partitions' clock
