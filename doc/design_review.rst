@@ -534,10 +534,11 @@ numbers with an F in front. The plan was fixed for each before F0 was built.
      - serious
      - one flag a slice travels west, retimed, and meets the kernel's own tag
        and z weight words where they leave the kernel
-     - the F0 top's global route (one track of overflow left, as E0, and none
-       after detailed routing) and ``make f0-spine-tracks`` (peak 274 routed
-       M4/M6 nets at a cut, E0 286); the bench's ``parity_inject`` checks the
-       tag and slice bits that the line-up gives
+     - the F0 top's global route (2 tracks of overflow left beside a landing
+       strap, an open item, and none after detailed routing) and ``make
+       f0-spine-tracks`` (peak 274 routed M4/M6 nets at a cut, E0 286); the
+       bench's ``parity_inject`` checks the tag and slice bits that the
+       line-up gives
    * - F34
      - The injection tests cannot see a 3D result that drops planes
      - A whole bank injected for a whole tile makes every plane fail, so a

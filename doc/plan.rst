@@ -1135,8 +1135,9 @@ We count the routed top instead: ``make spine-tracks`` counts the nets whose
 M4 or M6 wires cross each 1 um cut of the spine, repeated nets counted once
 for each repeater. F0's peak is 274 nets, at slice 1's west edge (x = 153.5
 um), against 286 for E0 by the same count, because the wider slices spread
-the slices' south pins over a longer spine. F0's global route ended with one
-track of overflow, as E0's did, and detailed routing left none.
+the slices' south pins over a longer spine. F0's global route ended with two
+tracks of overflow beside a landing strap in the gap between slices 0 and 1
+(E0's with one), and detailed routing left none.
 
 Crossings
 ~~~~~~~~~
