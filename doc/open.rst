@@ -2,7 +2,8 @@ Open items
 ==========
 
 These targets stay open, or are not covered by the runs of the current
-release (1.4). The pending list of sign-off (``signoff/pending``) is empty,
+release (1.4) and of derivative F0, which is signed off level by level and
+not yet released. The pending list of sign-off (``signoff/pending``) is empty,
 and it takes rows of sign-off checks alone, so none of these has a row
 there.
 
@@ -28,9 +29,17 @@ Global route overflow
   from 8 to 4 (from 6 to 1 on the first D0 partitions); the detailed router
   closes it with no marker (`d0-first-layout
   <../runs/d0-first-layout.rst>`__). The target stays open.
-- E0's top ends global route with no overflow (1 track before repair, beside
-  a landing stack), the first of the tops to do so (`e0-first-layout
-  <../runs/e0-first-layout.rst>`__).
+- E0's top, as release 1.4 rebuilt it (run e0-5's layout), ends global
+  route with 1 track over the adjusted capacity on M6 under u_slice1, with
+  free tracks left; its run record gave 0 for the earlier run e0-4
+  (`e0-first-layout <../runs/e0-first-layout.rst>`__). Detailed routing
+  closes it with no marker. The target stays open.
+- F0's top ends global route with 2 tracks over the adjusted capacity, in the
+  gap between slices 0 and 1 beside a VSS landing strap. A wider placement
+  clearance beside the landing straps (1.0 um against E0's 0.75 um) cleared
+  that spot but left 1 track in the band under slice 1's pins, so F0 keeps
+  E0's settings; detailed routing closes it with no marker (`f0-first-layout
+  <../runs/f0-first-layout.rst>`__). The target stays open.
 
 Hold margins
 ------------
@@ -96,3 +105,25 @@ Stepping E1
   over every input value by the planner; the mapper's networks took 31 and
   more gates against the limit of 30.
 
+Derivative F0
+-------------
+
+- Release 1.5, the whole ``make signoff`` over A0 to F0 from a clean
+  checkout with the release bars, has not been run; F0 is signed off by its
+  own runs f0-1 to f0-3 and its own checks.
+- Besides the two changes of the locked tests that finding F39 names (the
+  ``fill_tready`` figure after a core reset and the zeroed buffers), the F0
+  bench patch adapts the locked register tests to F0's register map: ``ID``
+  reads 0x4752_4403, and the sweep of unlisted addresses treats 0x45
+  (``PERR_INJECT``) as a read and write register, so the locked tests never
+  inject. Each locked run also ends with a read of ``PERR`` and
+  ``PERR_INFO``.
+- Sign-off's mutants left one survivor in F0's lines at the slice: the
+  reset of the flag's first flop (``perr_c7``) removed. The flop loads the
+  read valid, which the core reset holds low, so it is cleared one cycle into
+  any reset of at least 8 cycles, and the two later flops are reset anyway:
+  the ports never see it. No test can kill it.
+- The exact cycle at which ``PERR`` and ``PERR_INFO`` take a failure (two
+  before its ``res_valid``) is checked at the ports through register reads
+  placed against the failure, as ``parity_clear`` sweeps a clear across it,
+  not by a probe inside the block.

@@ -833,3 +833,47 @@ are estimates.
      - 0 router; deck pass on 102 of 507 (A0 to D0) and 84 of 420 (E0, E1) top windows
      - SIGNOFF PASS with the release bars on all sixteen; 67 of 67 own checks passed; DEFs A0 to D0 as release 1.2, E0 as e0-5, E1 as e1-7 and e1-8
      - release-1.4
+   * - f0-1
+     - 5cb49b6
+     - grd_slice_f0
+     - signoff run --record (-j 4)
+     - +39.7; flat +35.2
+     - 0
+     - +6.2; flat +6.2
+     - 0
+     - 0 router, deck pass
+     - 6,806
+     - SIGNOFF PASS; power 30.64 mW; IR 0.23 / 0.23% (0.22 to 0.23% at the four positions)
+   * - f0-2
+     - 5cb49b6
+     - grd_kernel_f0
+     - signoff run --record (-j 4)
+     - +39.7
+     - 0
+     - +9.9
+     - 0
+     - 0 router, deck pass
+     - 8,124 (E0's floorplan)
+     - SIGNOFF PASS; power 18.23 mW; IR 0.30 / 0.26%
+   * - f0-3
+     - 5cb49b6
+     - grd_top_f0
+     - signoff run --record (-j 5)
+     - +60.1
+     - 0
+     - +6.5
+     - 2 (open)
+     - 0 router, deck pass on 87 of 432 windows
+     - 42,259
+     - SIGNOFF PASS; power 144.47 mW; IR 0.58 / 0.54%; crossing skew 27.2 / 13.8 ps
+   * - f0-4
+     - ec6cc73 and the clearance
+     - grd_top_f0 (scratch build)
+     - make f0-layout with 1.0 um beside the landing straps
+     - +61.4 (flow)
+     - 0
+     - +5.6 (flow)
+     - 1 (band under slice 1's pins)
+     - n/a
+     - 42,259
+     - not kept: the overflow moved, and did not reach zero
