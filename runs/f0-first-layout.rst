@@ -184,6 +184,9 @@ Own checks
   slice; the self-test failed on ``fill_tdata[0]`` and ``[1]`` swapped, on
   those two alone.
 - ``make handoff-f0``: 36 views.
+- The same checks in ``make signoff``'s lanes (``OWN_CHECKS_ONLY=1``, the
+  F0 checks and ``e1-mutant-proof`` with their self-tests, commit 01ce779):
+  16 of 16 passed in 25.5 minutes.
 
 Unchecked
 ---------
