@@ -2,7 +2,8 @@
 # E1 is E0 respun in metal. Its RTL is E0's with the patches below, applied to a copy in its
 # own build folder; rtl/, steppings/ and E0's build are unchanged. The bench's E1 tests are a
 # patch too, applied to a copy of tb/, so that tb/ stays as the specification locked it.
-E1_PATCHES := $(ECO_DIR)/e1_late_release.patch $(ECO_DIR)/e1_saturation_flag.patch $(ECO_DIR)/e1_revision.patch
+E1_PATCHES := $(ECO_DIR)/e1_late_release.patch $(ECO_DIR)/e1_saturation_flag.patch $(ECO_DIR)/e1_revision.patch \
+  $(ECO_DIR)/e1_sample_ready.patch $(ECO_DIR)/e1_fill_ready.patch $(ECO_DIR)/e1_core_state_sync.patch
 E1_BENCH_PATCHES := $(wildcard $(ECO_DIR)/e1_bench*.patch)
 E1_FAULT_PATCHES := $(wildcard tests/cases/fault_*.patch) $(wildcard $(ECO_DIR)/e1_fault_*.patch)
 E1_BUILD = $(abspath $(BUILD))/e1
