@@ -339,7 +339,10 @@ Stepping E1
 -----------
 
 E1 is E0 respun in metal. Its outline, pins, feed points, M7 bands, clock pin
-delays and power are E0's, and only the registers change for the chip.
+delays and power are E0's. For the chip, the registers change, and so does the
+timing of ``smp_ready``, ``fill_tready`` and ``CORE`` given in Smithsonite-GRD
+interface, section Stepping E1. A source that follows the handshakes needs no
+change.
 
 - ``CFG`` bit 1 ``LATE_RELEASE`` (read/write, 0 after the core reset) holds
   each tile buffer until the tile's last result has left the block, as in A0
@@ -425,10 +428,10 @@ delays, the registers, the figure after a core reset, and power.
   a failure that meets the clear is reported with its own tag. The data of a
   failing result is delivered unchanged, on time.
 - Reset: after every core reset the block zeroes both tile buffers, so
-  ``fill_tready`` rises 511 cycles later than in E1: with edges counted from
-  the first rising edge of ``clk`` after ``rst_n`` rises, it is high from edge
-  516 on. A fill source that waits for ``fill_tready`` needs no change; one
-  that times its first beat from the reset must allow for the 516 edges.
+  ``fill_tready`` rises 511 cycles later than in E1 (see Smithsonite-GRD
+  interface, section Buffer init after a core reset). A fill source that
+  waits for ``fill_tready`` needs no change, and one that times its first
+  beat from the reset must allow for the delay.
   Words of the sample stream are taken as in E1 and wait for the first full
   buffer.
 - The kernel's memories (the sample queue and the weight tables) are not

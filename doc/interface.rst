@@ -42,7 +42,8 @@ Ports
    * - ``smp_valid``
      - in
      - clk
-     - Sample word offered.
+     - Sample word offered. ``smp_valid`` may fall, and ``smp_data``
+       change, in a cycle in which no word is taken.
    * - ``smp_data[63:0]``
      - in
      - clk
@@ -50,8 +51,9 @@ Ports
    * - ``smp_ready``
      - out
      - clk
-     - The queue has room. A word is taken in each cycle in which
-       ``smp_valid`` and ``smp_ready`` are both high.
+     - High in each cycle that follows a cycle at whose end fewer than 64
+       words are held (taken and not yet read). A word is taken in each
+       cycle in which ``smp_valid`` and ``smp_ready`` are both high.
    * - ``iss_valid``
      - out
      - clk
@@ -273,9 +275,11 @@ Sample flow and timing
 ----------------------
 
 Samples are written into a 64-word queue. A word taken in cycle ``t`` can
-be issued at the earliest in cycle ``t + 2``. The queue never writes and
-reads one entry in the same cycle, because a word is written only into a free
-entry and only a written entry is read.
+be issued at the earliest in cycle ``t + 2``, and is issued then if its
+tile's buffer is full and no earlier word, 3D plane, table write or drain
+holds the sequencer. The queue never writes and reads one entry in the same
+cycle, because a word is written only into a free entry and only a written
+entry is read.
 
 The sequencer issues samples of the current tile only while that tile's
 buffer is full. In 2D it issues one sample a cycle. In 3D a sample takes four
@@ -316,9 +320,10 @@ alternately.
   ``fill_tlast`` or a dropped beat sets ``STATUS.FILL_LEN_ERR``.
 - ``fill_tready`` is low while the core is in reset, and while the next buffer
   to be filled is not free and no beats are being dropped.
-- The mode of a tile is ``CFG.MODE`` as it stands when the tile's buffer is
-  reported full, a few cycles after its fill closes. To change the mode,
-  write ``CFG`` and wait for ``reg_ack`` before the tile's last beat. A tile
+- For a closing beat taken in cycle C, the buffer is reported full in cycle
+  C + 5, when ``STATUS`` shows it full and its words can be read. The tile
+  takes ``CFG.MODE`` as it stands in cycle C + 4. To change the mode, write
+  ``CFG`` and wait for ``reg_ack`` before the tile's last beat. A tile
   that is already full or issuing keeps its mode. A ``CFG`` write that is
   still in flight when a tile's last beat is taken may apply to that tile or
   to the next one, so the host must not send the last beat before
@@ -361,21 +366,26 @@ and ignore writes.
    * - 0x01
      - ``CORE``
      - RO
-     - Bit 0: the core is in reset (synchronized to ``reg_clk``).
+     - Bit 0: the core is in reset (synchronized to ``reg_clk``). A
+       register port reset alone leaves it unchanged.
    * - 0x40
      - ``CFG``
      - RW
      - Bit 0 ``MODE``: 0 for 2D, 1 for 3D. Reset 0. Bit 1 reads 0, and is
-       ``LATE_RELEASE`` in stepping E1.
+       ``LATE_RELEASE`` in stepping E1. Other bits read 0.
    * - 0x41
      - ``STATUS``
      - RO, W1C
      - Bit 0 ``FILL_LEN_ERR`` (sticky). Bit 1 reserved, reads 0 (``HALO``
        from stepping B1 on). Bit 2 reads 0 (``SAT`` in stepping E1 and
        derivative F0). Bit 3 reads 0 (``PERR`` in derivative F0). Bit 4
-       queue empty. Bit 5 buffer 0 full. Bit 6 buffer 1 full. Bit 7 a tile
-       is being issued or drained. Writing 1 to a sticky bit clears it. A set
-       and a clear in the same cycle leave the bit set.
+       queue empty. Bit 5 buffer 0 full. Bit 6 buffer 1 full. Bit 7: the
+       sequencer holds a full buffer, from its full report until its
+       release, whether or not its words have arrived. Other bits read 0.
+       Writing 1 to a sticky bit clears it. A set and a clear in the same
+       cycle leave the bit set. ``FILL_LEN_ERR`` is set in the third cycle
+       after the beat that causes it, ``HALO`` in the cycle after the
+       sample's ``iss_valid``.
    * - 0x42
      - ``TBL_CTRL``
      - RW
@@ -408,9 +418,9 @@ Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
 - A table write while the engine runs takes the table in a cycle in which
-  the sequencer holds back one issue. Each sample uses either the whole old
-  row or the whole new row, and every sample issued after ``reg_ack`` rises
-  uses the new row.
+  no sample reads it, and holds back at most one issue to make such a cycle.
+  Each sample uses either the whole old row or the whole new row, and every
+  sample issued after ``reg_ack`` rises uses the new row.
 - A status read while the engine runs returns the bits as they stand in the
   cycle of the core access.
 - A mode change while the engine runs applies from the next tile whose
@@ -423,7 +433,8 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released in step with its own
-clock. Both clocks must run during a reset.
+clock. Both clocks must run during a reset. Outside a reset either clock
+may stop. The block keeps its state and goes on when the clock runs again.
 
 .. list-table::
    :header-rows: 1
@@ -436,29 +447,32 @@ clock. Both clocks must run during a reset.
      - 8 ``clk``
      - Clears the queue, the sequencer, the fill port, both buffers' full and
        free state (both free, contents kept), the pipelines and every core
-       register. No result appears for a sample issued before the reset.
+       register. Counted from the first rising edge of ``clk`` after
+       ``rst_n`` falls, ``smp_ready`` and ``fill_tready`` fall at edge 2, so
+       no word or beat is taken at edge 3 or later until the release. A
+       result of a sample issued before the reset can still leave at edges 1
+       to 3 after ``rst_n`` falls, with its correct value. None leaves later,
+       and ``res_data`` reads 0 from edge 4 until the next result.
        Both input streams are discarded: after the release, the fill source
        starts again with the first beat of a tile, which goes to buffer 0,
        and the sample source with the first word of that same tile. A beat
-       or word offered across the reset is not resumed.
-       ``smp_ready`` and ``fill_tready`` are low from the third cycle after
-       assertion until the release. Every core flop leaves reset in the same
-       cycle. A register access in flight is performed either before the
-       reset, whose clear then overrides it, or after the release, and
-       ``reg_ack`` rises in both cases.
+       or word offered across the reset is not resumed. Every core flop
+       leaves reset in the same cycle. A register access in flight is
+       performed either before the reset, whose clear then overrides it, or
+       after the release, and ``reg_ack`` rises in both cases.
    * - ``reg_rst_n``
      - 4 ``reg_clk``
      - Clears the register port and both halves of its crossing. ``reg_ack``
        falls as soon as ``reg_rst_n`` is asserted and stays low until the
-       release. An access in flight is abandoned: a write
-       may or may not have taken effect. Sample, fill and result traffic go on
-       undisturbed, and the core registers keep their values.
+       release. An access in flight is abandoned: a write may or may not have
+       taken effect. A request raised during the reset, or held across its
+       release, is performed after the release. Sample, fill and result
+       traffic go on undisturbed, and the core registers keep their values.
 
-After ``rst_n`` rises, ``smp_ready`` and ``fill_tready`` rise within five
-``clk`` cycles (the synchronizer and the reset pipeline), and a sample or beat
-offered in the first cycle after the release is taken as soon as they are
-high. The next tile's first queue read may come in the cycle of the previous
-tile's last ``res_valid``.
+Counted from the first rising edge of ``clk`` after ``rst_n`` rises,
+``smp_ready`` and ``fill_tready`` rise at edge 5, so a word or beat is first
+taken at edge 6, and one offered earlier waits. The next tile's first queue
+read may come in the cycle of the previous tile's last ``res_valid``.
 
 Stepping B1
 -----------
@@ -480,8 +494,10 @@ metal-only change and differs in two points only.
 The release is counted from cycle T, in which the tile-end word is read from
 the queue. The next tile's first queue read may come in cycle T + 6 after a
 2D tile and T + 9 after a 3D tile, whatever the mode of the next tile. In A0
-these are T + 14 and T + 20, the cycle of the last result. The fill port may
-write the released buffer from the same point on. When the tile-end word
+these are T + 14 and T + 20, the cycle of the last result. ``fill_tready``
+rises two cycles after the release, so the first beat into the released
+buffer is taken in cycle T + 8 after a 2D tile and T + 11 after a 3D tile
+(A0, and ``LATE_RELEASE`` 1: T + 16 and T + 22). When the tile-end word
 has a result, T is its ``iss_valid`` cycle less two, so the issue gap
 between the two tiles can be measured at the ports. It is exactly 6 or 9
 cycles when the next tile is full and its first word waits in the queue.
@@ -494,7 +510,8 @@ Stepping E1
 -----------
 
 Stepping E1 is made from E0, which has B1's interface, by a metal-only
-change, and differs from E0 in three points only.
+change, and differs from E0 in three points and in the timing of
+``smp_ready``, ``fill_tready`` and ``CORE``.
 
 - Late release: ``CFG`` bit 1 becomes ``LATE_RELEASE``, read and write. Like
   every core register it is cleared by the core reset and kept by the
@@ -507,16 +524,26 @@ change, and differs from E0 in three points only.
   like ``FILL_LEN_ERR`` and ``HALO``.
 - Identity: ``ID`` reads 0x4752_4402.
 
+E1 follows the rules of Ports, Resets and Registers in that timing. A0 to E0
+differ from them as follows:
+
+- ``smp_ready`` can be low for one cycle while 63 words are held and none
+  is taken.
+- ``smp_ready`` and ``fill_tready`` fall at edge 3 after ``rst_n`` falls, so
+  a word or beat can still be taken at edge 3.
+- ``CORE`` reads 1 for about four ``reg_clk`` cycles after the release of a
+  register port reset alone.
+
 Latencies, results, result order and ``HALO`` are those of B1.
 
 The sequencer takes ``LATE_RELEASE`` as it stands in cycle T, in which it
 reads a tile-end word from the queue, and keeps that value until the tile's
 buffer is released, as it keeps the tile's mode. The next tile's first queue
 read may then come in the cycle given below, whatever the mode of the next
-tile, and the fill port may write the released buffer from the same cycle
-on. As in B1, the issue gap can be measured at the ports, and it is exactly
-the figure below when the next tile is full and its first word waits in the
-queue.
+tile, and the first beat into the released buffer is taken in the cycle
+given in Stepping B1. As in B1, the issue gap can be measured at the ports,
+and it is exactly the figure below when the next tile is full and its first
+word waits in the queue.
 
 .. list-table:: Next tile's first queue read
    :header-rows: 1
@@ -597,9 +624,9 @@ After every release of ``rst_n`` the fill port writes zero with good parity
 first, then buffer 1, one word address of the four banks of one buffer in
 each cycle, 512 cycles in all. ``fill_tready`` stays low meanwhile. Counted
 from the first rising edge of ``clk`` after ``rst_n`` rises, ``fill_tready``
-is high from edge 516 on (from edge 5 in A0 to E1), and a beat offered
-before then waits. The last init write reaches the banks two cycles later,
-before any beat taken can be written. ``smp_ready`` rises as in E1, and
+rises at edge 516, so the first beat is taken at edge 517, and a beat
+offered before then waits. The last init write reaches the banks two cycles
+later, before any beat taken can be written. ``smp_ready`` rises as in E1, and
 words wait in the queue because no buffer is full. A core reset during the
 init restarts it after the release.
 
