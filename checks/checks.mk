@@ -70,11 +70,15 @@ check-layout-$(1):
 	  --tech-lef $(TECH_LEF) --lef $$(call check_lefs,$(1)) --usage $(CHECKS_BUILD)/$(1)/placed_cells.txt
 	@$(PYTHON) $(CHECKS_ROOT)/tools/cell_count.py $(CHECKS_BUILD)/$(1)/placed_cells.txt --level $(1)
 
-# The routed database is judged the same way once routing has written it.
+# The routed database is judged the same way once routing has written it, the SLVT share on
+# its final cells, which the clock tree, timing repair and ECOs add to.
 check-routed-$(1):
 	@$$(call require,$$(call placed_dir,$(1))/9_final.def $$(call placed_dir,$(1))/floorplan.json $$(call check_lefs,$(1)))
+	@mkdir -p $(CHECKS_BUILD)/$(1)
 	@$(PYTHON) $(CHECKS_DIR)/layout_targets.py --plan $$(call placed_dir,$(1))/floorplan.json \
-	  --def $$(call placed_dir,$(1))/9_final.def --tech-lef $(TECH_LEF) --lef $$(call check_lefs,$(1))
+	  --def $$(call placed_dir,$(1))/9_final.def --tech-lef $(TECH_LEF) --lef $$(call check_lefs,$(1)) \
+	  --usage $(CHECKS_BUILD)/$(1)/routed_cells.txt
+	@$(PYTHON) $(CHECKS_ROOT)/tools/cell_count.py $(CHECKS_BUILD)/$(1)/routed_cells.txt --level $(1)
 
 .PHONY: check-scan-$(1) check-chains-$(1) check-layout-$(1) check-routed-$(1)
 endef

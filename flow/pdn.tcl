@@ -24,7 +24,7 @@ if {$level eq "grd_top"} {
 
   # SRAM GRID
   # The banks draw most of a slice's power through their M4 rails, so M5
-  # straps over them run at a third of the core pitch.
+  # straps over them run at two thirds of the core pitch.
   define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
       if {![[$inst getMaster] isBlock]} continue
       [$inst getMaster] getName
