@@ -695,6 +695,81 @@ def hand_mapped(name, inputs, outputs, text):
     return gates, bit_name
 
 
+def after_buffers(design, net):
+    """The net past a chain of single buffers, as a port's buffer leaves it."""
+    net = design.netlist.net_of(net)
+    while True:
+        loads = design.netlist.loads.get(net, [])
+        if len(loads) != 1 or not re.match(r"(BUF|HB)", design.master(loads[0][0])):
+            return net
+        net = design.pin_net(loads[0][0], "Y")
+
+
+def nearest_either(design, values, space, target, point, what, avoid=()):
+    """Of the nets that carry a function in either polarity, other than those to avoid, the one
+    whose ends lie nearest a point, as (net, inverted)."""
+    plain, inverted = find_nets(values, space, target)
+    candidates = [(n, False) for n in plain if n not in avoid] + [(n, True) for n in inverted if n not in avoid]
+    if not candidates:
+        raise SystemExit(f"eco: no net carries {what}")
+
+    def distance(candidate):
+        net = candidate[0]
+        ends = [i for i, _ in design.netlist.loads.get(net, [])]
+        if net in design.netlist.drivers:
+            ends.append(design.netlist.drivers[net][0])
+        return min((math.dist(design.places[i], point) for i in ends if i in design.places), default=math.inf)
+
+    return min(sorted(candidates), key=distance)
+
+
+def plan_e1_sample_ready(design, planner, work, yosys, avoid):
+    """smp_ready counts the word taken in the cycle, and the port drops with the kernel's reset flop."""
+    change = {"name": "sample_ready", "edits": [], "rewires": [], "flops": []}
+    ready_flop = design.register("u_queue.smp_ready")
+    room_n = design.pin_net(ready_flop, "QN")
+    port_inst, port_pin = design.netlist.drivers[design.netlist.net_of("smp_ready")]
+    if not design.master(port_inst).startswith("INV") or design.pin_net(port_inst, "A") != room_n:
+        raise SystemExit(f"eco: smp_ready is not the ready flop's inverted QN ({port_inst})")
+
+    # ROOM AFTER THE TAKE
+    # E0's count adds the flop's own value as the word taken; the pins of the count that read
+    # the flop take the word taken (smp_valid and the flop) instead. The port's inverter and
+    # the scan chain keep the flop.
+    substituted = []
+    for inst, pin in design.netlist.loads.get(room_n, []):
+        master = design.master(inst)
+        if inst == port_inst or design.cells.get(master, {}).get("sequential"):
+            continue
+        outs = [design.pin_net(inst, p) for p in design.outputs.get(master, ()) if p in design.netlist.instances[inst][1]]
+        cone = set(outs)
+        for out in outs:
+            cone |= design.fanout_cone(out)
+        sinks = {(i, p) for n in cone for i, p in design.netlist.loads.get(n, [])
+                 if design.cells.get(design.master(i), {}).get("sequential") or design.master(i).startswith("ICG")}
+        if sinks != {(ready_flop, "D")}:
+            raise SystemExit(f"eco: {inst}/{pin} reads the ready flop and reaches {sorted(sinks)[:4]}")
+        substituted.append((inst, pin))
+    if not substituted:
+        raise SystemExit("eco: no gate of the ready flop's count reads its QN")
+    t = Terms(design, {"room": "u_queue.smp_ready"})
+    t.add_net("valid", after_buffers(design, "smp_valid"))
+    space = Space(["reset"])
+    values = design.propagate(space, design.register_leaves(space, {"reset": "reset_n"}))
+    point = planner.place(ready_flop)
+    t.add_net("reset", *nearest_either(design, values, space, space.vars["reset"], point, "the kernel reset", avoid))
+    outputs = {"taken_n": f"~({t['valid']} & {t['room']})", "port_n": f"~({t['room']} & {t['reset']})"}
+    gates, bit_name = map_logic(work, "sample_ready", t.inputs, outputs, yosys, by_count=True)
+    targets = {"taken_n": "eco_sample_ready_taken_n", "port_n": "eco_sample_ready_port_n"}
+    change["inputs"] = t.inputs
+    change["edits"] = planner.build(change, gates, bit_name, t.inputs, targets, point)
+    change["rewires"] = [{"inst": inst, "pin": pin, "from": room_n, "to": "eco_sample_ready_taken_n"}
+                         for inst, pin in substituted]
+    change["rewires"].append({"inst": port_inst, "pin": "A", "from": room_n, "to": "eco_sample_ready_port_n"})
+    change["renames"] = {ready_flop: "u_queue.room"}
+    return change, ["eco_sample_ready_taken_n", "eco_sample_ready_port_n"]
+
+
 # STEPPING E1, KERNEL
 def plan_e1_kernel(design, planner, work, yosys):
     """E1 on E0's kernel: CFG.LATE_RELEASE and the drain's copy of it."""
@@ -783,7 +858,11 @@ def plan_e1_kernel(design, planner, work, yosys):
         {"inst": read_flop, "pin": "D", "from": read_d, "to": "eco_late_release_read"},
     ]
     plan["changes"].append(change)
-    return plan, [root, "eco_late_release_d", "eco_late_release_copy_d", "eco_late_release_read"]
+
+    # SAMPLE READY
+    ready, ready_nets = plan_e1_sample_ready(design, planner, work, yosys, set(t.inputs.values()))
+    plan["changes"].append(ready)
+    return plan, [root, "eco_late_release_d", "eco_late_release_copy_d", "eco_late_release_read"] + ready_nets
 
 
 # HAND-MAPPED SPARE LOGIC OF E1'S SATURATION FLAG
@@ -997,8 +1076,66 @@ def plan_e1_top(design, planner, work, yosys):
     change["edits"] = planner.build(change, gates, bit_name, terms.inputs, targets, planner.centroid(flops))
     change["rewires"] = [{"inst": flops[b], "pin": "D", "from": old[b], "to": f"eco_revision_d{b}"} for b in range(2)]
     plan["changes"].append(change)
-    return plan, ["eco_saturation_flag_east", "eco_saturation_flag_middle", "eco_saturation_flag_d", "eco_saturation_flag_read",
+
+    # READY AND CORE STATE
+    avoid = {net for earlier in plan["changes"] for net in earlier["inputs"].values()}
+    fill, fill_nets = plan_e1_fill_ready(design, planner, work, yosys, avoid)
+    state, state_nets = plan_e1_core_state(design, planner, work, yosys, avoid)
+    plan["changes"] += [fill, state]
+    return plan, fill_nets + state_nets + ["eco_saturation_flag_east", "eco_saturation_flag_middle", "eco_saturation_flag_d", "eco_saturation_flag_read",
                   "eco_revision_d0", "eco_revision_d1"]
+
+
+def plan_e1_fill_ready(design, planner, work, yosys, avoid):
+    """fill_tready drops with the top's core reset, at the port's buffer."""
+    change = {"name": "fill_ready", "edits": [], "rewires": [], "flops": []}
+    ready_flop = design.register("u_fill.fill_tready")
+    port_inst, _ = design.netlist.drivers[design.netlist.net_of("fill_tready")]
+    if not re.match(r"(BUF|HB)", design.master(port_inst)):
+        raise SystemExit(f"eco: fill_tready is driven by {design.master(port_inst)}, not a buffer")
+    ready_net = design.pin_net(port_inst, "A")
+    space = Space(["ready", "reset"])
+    values = design.propagate(space, design.register_leaves(space, {"ready": "u_fill.fill_tready",
+                                                                     "reset": "u_reset.core_rst_n"}))
+    if values.get(ready_net) != space.vars["ready"]:
+        raise SystemExit(f"eco: {ready_net} at fill_tready's buffer is not the ready flop")
+    point = planner.place(port_inst)
+    t = Terms(design, {})
+    t.add_net("ready", ready_net)
+    t.add_net("reset", *nearest_either(design, values, space, space.vars["reset"], point, "the core reset", avoid))
+    outputs = {"port": f"{t['ready']} & {t['reset']}"}
+    gates, bit_name = map_logic(work, "fill_ready", t.inputs, outputs, yosys, by_count=True)
+    change["inputs"] = t.inputs
+    change["edits"] = planner.build(change, gates, bit_name, t.inputs, {"port": "eco_fill_ready_port"}, point)
+    change["rewires"] = [{"inst": port_inst, "pin": "A", "from": ready_net, "to": "eco_fill_ready_port"}]
+    change["renames"] = {ready_flop: "u_fill.ready"}
+    return change, ["eco_fill_ready_port"]
+
+
+def plan_e1_core_state(design, planner, work, yosys, avoid):
+    """CORE's synchronizer leaves the register port's reset: its first flop takes the core reset
+    itself, and its second the first through a spare inverter of its QN."""
+    change = {"name": "core_state", "edits": [], "rewires": [], "flops": []}
+    meta = design.register("u_reg_port.u_running_sync.meta")
+    last = design.register("u_reg_port.u_running_sync.q")
+    space = Space(["core"])
+    values = design.propagate(space, design.register_leaves(space, {"core": "u_reset.core_rst_n"}))
+    plain, _ = find_nets(values, space, space.vars["core"])
+    if not any(n not in avoid for n in plain):
+        raise SystemExit("eco: no plain net carries the core reset")
+    core = nearest_net(design, {n: v for n, v in values.items() if n not in avoid}, space, space.vars["core"],
+                       planner.place(meta), "the core reset")
+    t = Terms(design, {"meta": "u_reg_port.u_running_sync.meta"})
+    gates, bit_name = map_logic(work, "core_state", t.inputs, {"last_d": t["meta"]}, yosys, by_count=True)
+    change["inputs"] = t.inputs
+    change["edits"] = planner.build(change, gates, bit_name, t.inputs, {"last_d": "eco_core_state_d"},
+                                    planner.place(last))
+    change["rewires"] = [
+        {"inst": meta, "pin": "D", "from": design.pin_net(meta, "D"), "to": core},
+        {"inst": last, "pin": "D", "from": design.pin_net(last, "D"), "to": "eco_core_state_d"},
+    ]
+    change["renames"] = {meta: "u_reg_port.u_running_sync.meta", last: "u_reg_port.u_running_sync.q"}
+    return change, [core, "eco_core_state_d"]
 
 
 PLANS = {
