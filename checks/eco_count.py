@@ -63,8 +63,7 @@ def components(netlist, used):
 
 
 def reached_registers(netlist, group, depth=12):
-    """Registers whose D the group's outputs reach through plain logic, and output ports
-    (port:NAME) that they reach."""
+    """Registers whose D the group's outputs reach through plain logic."""
     reached = set()
     members = set(group)
     frontier = []
@@ -77,8 +76,6 @@ def reached_registers(netlist, group, depth=12):
     for _ in range(depth):
         next_frontier = []
         for net in frontier:
-            if netlist.ports.get(net.split("[")[0]) == "output":
-                reached.add(f"port:{net}")
             for inst, pin in netlist.loads.get(net, []):
                 if inst in members:
                     continue
@@ -103,7 +100,7 @@ def main():
     parser.add_argument("--after", required=True, help="routed netlist after the change")
     parser.add_argument("--models", required=True, help="Verilog cell models, for the output pins")
     parser.add_argument("--change", action="append", required=True,
-                        help="NAME=PATTERN[,PATTERN]: the registers (or port:NAME) whose logic the change feeds")
+                        help="NAME=PATTERN[,PATTERN]: the registers whose logic the change feeds")
     parser.add_argument("--blackbox", nargs="*", default=[], help="hardened blocks of a top, which have no model")
     parser.add_argument("--max-gates", type=int, default=30)
     parser.add_argument("--max-flops", type=int, default=3)

@@ -8,7 +8,7 @@ taken or not, so smp_ready toggles while 63 words are held.
  
    always_comb begin
 -    case ({taken, issue})
-+    case ({room, issue})
-       2'b01:   room_next = held <= 8'd64;
-       2'b10:   room_next = held <= 8'd62;
-       default: room_next = held <= 8'd63;
++    case ({smp_ready, issue})
+       2'b01:   room = held <= 8'd64;
+       2'b10:   room = held <= 8'd62;
+       default: room = held <= 8'd63;

@@ -42,13 +42,17 @@ proc eco_inst {name} {
   return $inst
 }
 
-# Moves one pin from a net to another, or leaves it open where no net is given.
+# Moves one pin from a net to another, or leaves it open where no net is given. A port's
+# buffer is kept from repair by dont-touch, which is lifted around the edit as for spares.
 proc eco_rewire {inst_name pin from to} {
-  set iterm [[eco_inst $inst_name] findITerm $pin]
+  set inst [eco_inst $inst_name]
+  set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
   if {$net eq "NULL" || [$net getName] ne $from} {
     fail "eco: $inst_name/$pin is not on $from"
   }
+  set guarded [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   eco_touch $net
   $iterm disconnect
   if {$to ne ""} {
@@ -56,6 +60,7 @@ proc eco_rewire {inst_name pin from to} {
     $iterm connect $target
     eco_touch $target
   }
+  $inst setDoNotTouch $guarded
 }
 
 # Takes a free spare off its tie and wires each pin to its net. Spare gates are kept

@@ -724,22 +724,21 @@ def nearest_either(design, values, space, target, point, what, avoid=()):
 
 
 def plan_e1_sample_ready(design, planner, work, yosys, avoid):
-    """smp_ready counts the word taken in the cycle, and the port drops with the kernel's reset flop."""
+    """smp_ready counts the word taken in the cycle, and its flop clears with the kernel's rst_n,
+    a cycle ahead of the queue."""
     change = {"name": "sample_ready", "edits": [], "rewires": [], "flops": []}
     ready_flop = design.register("u_queue.smp_ready")
     room_n = design.pin_net(ready_flop, "QN")
-    port_inst, port_pin = design.netlist.drivers[design.netlist.net_of("smp_ready")]
-    if not design.master(port_inst).startswith("INV") or design.pin_net(port_inst, "A") != room_n:
-        raise SystemExit(f"eco: smp_ready is not the ready flop's inverted QN ({port_inst})")
+    old_d = design.pin_net(ready_flop, "D")
 
     # ROOM AFTER THE TAKE
     # E0's count adds the flop's own value as the word taken; the pins of the count that read
-    # the flop take the word taken (smp_valid and the flop) instead. The port's inverter and
-    # the scan chain keep the flop.
+    # the flop take the word taken (smp_valid and the flop) instead. The port's inverter, the
+    # input register's enable and the scan chain keep the flop.
     substituted = []
     for inst, pin in design.netlist.loads.get(room_n, []):
         master = design.master(inst)
-        if inst == port_inst or design.cells.get(master, {}).get("sequential"):
+        if design.cells.get(master, {}).get("sequential"):
             continue
         outs = [design.pin_net(inst, p) for p in design.outputs.get(master, ()) if p in design.netlist.instances[inst][1]]
         cone = set(outs)
@@ -747,27 +746,25 @@ def plan_e1_sample_ready(design, planner, work, yosys, avoid):
             cone |= design.fanout_cone(out)
         sinks = {(i, p) for n in cone for i, p in design.netlist.loads.get(n, [])
                  if design.cells.get(design.master(i), {}).get("sequential") or design.master(i).startswith("ICG")}
-        if sinks != {(ready_flop, "D")}:
+        if sinks == {(ready_flop, "D")}:
+            substituted.append((inst, pin))
+        elif (ready_flop, "D") in sinks:
             raise SystemExit(f"eco: {inst}/{pin} reads the ready flop and reaches {sorted(sinks)[:4]}")
-        substituted.append((inst, pin))
     if not substituted:
         raise SystemExit("eco: no gate of the ready flop's count reads its QN")
     t = Terms(design, {"room": "u_queue.smp_ready"})
     t.add_net("valid", after_buffers(design, "smp_valid"))
-    space = Space(["reset"])
-    values = design.propagate(space, design.register_leaves(space, {"reset": "reset_n"}))
-    point = planner.place(ready_flop)
-    t.add_net("reset", *nearest_either(design, values, space, space.vars["reset"], point, "the kernel reset", avoid))
-    outputs = {"taken_n": f"~({t['valid']} & {t['room']})", "port_n": f"~({t['room']} & {t['reset']})"}
+    t.add_net("early", after_buffers(design, "rst_n"))
+    t.add_net("old", old_d)
+    outputs = {"taken_n": f"~({t['valid']} & {t['room']})", "d": f"{t['old']} & {t['early']}"}
     gates, bit_name = map_logic(work, "sample_ready", t.inputs, outputs, yosys, by_count=True)
-    targets = {"taken_n": "eco_sample_ready_taken_n", "port_n": "eco_sample_ready_port_n"}
+    targets = {"taken_n": "eco_sample_ready_taken_n", "d": "eco_sample_ready_d"}
     change["inputs"] = t.inputs
-    change["edits"] = planner.build(change, gates, bit_name, t.inputs, targets, point)
+    change["edits"] = planner.build(change, gates, bit_name, t.inputs, targets, planner.place(ready_flop))
     change["rewires"] = [{"inst": inst, "pin": pin, "from": room_n, "to": "eco_sample_ready_taken_n"}
                          for inst, pin in substituted]
-    change["rewires"].append({"inst": port_inst, "pin": "A", "from": room_n, "to": "eco_sample_ready_port_n"})
-    change["renames"] = {ready_flop: "u_queue.room"}
-    return change, ["eco_sample_ready_taken_n", "eco_sample_ready_port_n"]
+    change["rewires"].append({"inst": ready_flop, "pin": "D", "from": old_d, "to": "eco_sample_ready_d"})
+    return change, ["eco_sample_ready_taken_n", "eco_sample_ready_d"]
 
 
 # STEPPING E1, KERNEL
@@ -1087,29 +1084,21 @@ def plan_e1_top(design, planner, work, yosys):
 
 
 def plan_e1_fill_ready(design, planner, work, yosys, avoid):
-    """fill_tready drops with the top's core reset, at the port's buffer."""
+    """fill_tready's flop clears with the partitions' reset, a cycle ahead of the fill controller."""
     change = {"name": "fill_ready", "edits": [], "rewires": [], "flops": []}
     ready_flop = design.register("u_fill.fill_tready")
-    port_inst, _ = design.netlist.drivers[design.netlist.net_of("fill_tready")]
-    if not re.match(r"(BUF|HB)", design.master(port_inst)):
-        raise SystemExit(f"eco: fill_tready is driven by {design.master(port_inst)}, not a buffer")
-    ready_net = design.pin_net(port_inst, "A")
-    space = Space(["ready", "reset"])
-    values = design.propagate(space, design.register_leaves(space, {"ready": "u_fill.fill_tready",
-                                                                     "reset": "u_reset.core_rst_n"}))
-    if values.get(ready_net) != space.vars["ready"]:
-        raise SystemExit(f"eco: {ready_net} at fill_tready's buffer is not the ready flop")
-    point = planner.place(port_inst)
+    old_d = design.pin_net(ready_flop, "D")
+    space = Space(["early"])
+    values = design.propagate(space, design.register_leaves(space, {"early": "u_reset.partition_rst_n"}))
+    point = planner.place(ready_flop)
     t = Terms(design, {})
-    t.add_net("ready", ready_net)
-    t.add_net("reset", *nearest_either(design, values, space, space.vars["reset"], point, "the core reset", avoid))
-    outputs = {"port": f"{t['ready']} & {t['reset']}"}
-    gates, bit_name = map_logic(work, "fill_ready", t.inputs, outputs, yosys, by_count=True)
+    t.add_net("old", old_d)
+    t.add_net("early", *nearest_either(design, values, space, space.vars["early"], point, "the partitions' reset", avoid))
+    gates, bit_name = map_logic(work, "fill_ready", t.inputs, {"d": f"{t['old']} & {t['early']}"}, yosys, by_count=True)
     change["inputs"] = t.inputs
-    change["edits"] = planner.build(change, gates, bit_name, t.inputs, {"port": "eco_fill_ready_port"}, point)
-    change["rewires"] = [{"inst": port_inst, "pin": "A", "from": ready_net, "to": "eco_fill_ready_port"}]
-    change["renames"] = {ready_flop: "u_fill.ready"}
-    return change, ["eco_fill_ready_port"]
+    change["edits"] = planner.build(change, gates, bit_name, t.inputs, {"d": "eco_fill_ready_d"}, point)
+    change["rewires"] = [{"inst": ready_flop, "pin": "D", "from": old_d, "to": "eco_fill_ready_d"}]
+    return change, ["eco_fill_ready_d"]
 
 
 def plan_e1_core_state(design, planner, work, yosys, avoid):
