@@ -1,14 +1,14 @@
-deliberate test bug: fill_tready is cleared with the fill controller, one edge after the
-controller enters reset, so a beat can be taken on the edge at which the controller clears.
+deliberate test bug: the fill port enters reset with the core, so fill_tready falls one edge
+later and a beat can be taken on the edge at which the fill controller clears.
 
 --- a/rtl/grd_top.sv
 +++ b/rtl/grd_top.sv
-@@ -285,7 +285,7 @@
+@@ -286,7 +286,7 @@
+   // that fill_tready is already low in the cycle whose end clears the core.
    grd_top_fill u_fill (
      .clk              (clk),
-     .rst_n            (core_rst_n),
--    .early_rst_n      (partition_rst_n),
-+    .early_rst_n      (1'b1),
+-    .rst_n            (core_rst_n & partition_rst_n),
++    .rst_n            (core_rst_n),
      .fill_tvalid      (fill_tvalid),
      .fill_tlast       (fill_tlast),
      .fill_tready      (fill_tready),

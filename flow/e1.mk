@@ -165,7 +165,7 @@ e1_eco_count = $(PYTHON) $(ROOT_DIR)/checks/eco_count.py --before $(call e1_from
   --after $(call e1_pnr,$(1))/9_final.v --models $(CELL_MODELS) $(E1_CHANGES_$(1))
 E1_CHANGES_grd_kernel := --change late_release=u_regs.*,u_sequencer.* --change sample_ready=u_queue.smp_ready
 E1_CHANGES_grd_top = --change saturation_flag=u_reg_core.cross_rdata* --change revision=u_reg_port.reg_rdata* \
-  --change fill_ready=u_fill.fill_tready --change core_state=u_reg_port.u_running_sync.* --blackbox $(BLACKBOXES_grd_top)
+  --change fill_ready=u_fill.* --change core_state=u_reg_port.u_running_sync.* --blackbox $(BLACKBOXES_grd_top)
 
 check-eco-e1: $(CELL_MODELS)
 	@$(foreach level,$(E1_LEVELS),echo "$(level)" && $(call e1_eco_count,$(level)) &&) true

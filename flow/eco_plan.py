@@ -1083,22 +1083,83 @@ def plan_e1_top(design, planner, work, yosys):
                   "eco_revision_d0", "eco_revision_d1"]
 
 
+def reset_pins(design, values, space, flops, owners):
+    """The pins in the D cones of the flops that read a reset net, each as (inst, pin, inverted);
+    every register that such a pin reaches must be one of the owners."""
+    pins = set()
+    for flop in flops:
+        cone = set()
+        work = [design.pin_net(flop, "D")]
+        while work:
+            net = work.pop()
+            if net in cone or net in values:
+                continue
+            cone.add(net)
+            driver = design.netlist.drivers.get(net)
+            if driver is None or design.cells.get(design.master(driver[0]), {}).get("sequential"):
+                continue
+            inst = driver[0]
+            for pin, source in design.netlist.instances[inst][1].items():
+                if pin in design.outputs.get(design.master(inst), ()):
+                    continue
+                source = design.netlist.net_of(source)
+                if source in values:
+                    pins.add((inst, pin, values[source] != space.vars["reset"]))
+                else:
+                    work.append(source)
+    for inst, pin, _ in pins:
+        outs = [design.pin_net(inst, p) for p in design.outputs.get(design.master(inst), ())
+                if p in design.netlist.instances[inst][1]]
+        reached = set(outs)
+        for out in outs:
+            reached |= design.fanout_cone(out)
+        sinks = {i for n in reached for i, p in design.netlist.loads.get(n, [])
+                 if design.cells.get(design.master(i), {}).get("sequential") or design.master(i).startswith("ICG")}
+        if not sinks <= set(owners):
+            raise SystemExit(f"eco: {inst}/{pin} reads the reset and reaches {sorted(sinks - set(owners))[:4]}")
+    return sorted(pins)
+
+
+# Four loads or so for each spare output, the inverted pins on the NAND.
+FILL_RESET = """
+both_n   NAND2x1 A=core B=early
+both_a   INVx1   A=both_n
+both_b   INVx1   A=both_n
+"""
+
+
 def plan_e1_fill_ready(design, planner, work, yosys, avoid):
-    """fill_tready's flop clears with the partitions' reset, a cycle ahead of the fill controller."""
+    """The fill controller's reset is the core reset and the partitions' reset, a cycle ahead of
+    it: every pin of the controller that reads the core reset takes both."""
     change = {"name": "fill_ready", "edits": [], "rewires": [], "flops": []}
-    ready_flop = design.register("u_fill.fill_tready")
-    old_d = design.pin_net(ready_flop, "D")
-    space = Space(["early"])
-    values = design.propagate(space, design.register_leaves(space, {"early": "u_reset.partition_rst_n"}))
-    point = planner.place(ready_flop)
+    flops = [i for i in design.netlist.instances
+             if i.startswith("u_fill.") and design.cells.get(design.master(i), {}).get("sequential")]
+    space = Space(["reset"])
+    values = design.propagate(space, design.register_leaves(space, {"reset": "u_reset.core_rst_n"}))
+    pins = reset_pins(design, values, space, flops, flops)
+    if not pins:
+        raise SystemExit("eco: no pin of the fill controller reads the core reset")
+    point = planner.centroid([inst for inst, _, _ in pins])
+    space_early = Space(["early"])
+    values_early = design.propagate(space_early, design.register_leaves(space_early, {"early": "u_reset.partition_rst_n"}))
     t = Terms(design, {})
-    t.add_net("old", old_d)
-    t.add_net("early", *nearest_either(design, values, space, space.vars["early"], point, "the partitions' reset", avoid))
-    gates, bit_name = map_logic(work, "fill_ready", t.inputs, {"d": f"{t['old']} & {t['early']}"}, yosys, by_count=True)
+    t.add_net("core", *nearest_either(design, values, space, space.vars["reset"], point, "the core reset", avoid))
+    t.add_net("early", *nearest_either(design, values_early, space_early, space_early.vars["early"], point,
+                                       "the partitions' reset", avoid))
+    both = f"({t['core']} & {t['early']})"
+    outputs = {"both_n": f"~{both}", "both_a": both, "both_b": both}
+    gates, bit_name = hand_mapped("fill_reset", t.inputs, outputs, FILL_RESET)
+    targets = {"both_n": "eco_fill_ready_reset_n", "both_a": "eco_fill_ready_reset_a", "both_b": "eco_fill_ready_reset_b"}
     change["inputs"] = t.inputs
-    change["edits"] = planner.build(change, gates, bit_name, t.inputs, {"d": "eco_fill_ready_d"}, point)
-    change["rewires"] = [{"inst": ready_flop, "pin": "D", "from": old_d, "to": "eco_fill_ready_d"}]
-    return change, ["eco_fill_ready_d"]
+    change["edits"] = planner.build(change, gates, bit_name, t.inputs, targets, point)
+    plain = [(inst, pin) for inst, pin, inverted in pins if not inverted]
+    for index, (inst, pin, inverted) in enumerate(pins):
+        if inverted:
+            target = "eco_fill_ready_reset_n"
+        else:
+            target = "eco_fill_ready_reset_a" if plain.index((inst, pin)) < len(plain) / 2 else "eco_fill_ready_reset_b"
+        change["rewires"].append({"inst": inst, "pin": pin, "from": design.pin_net(inst, pin), "to": target})
+    return change, ["eco_fill_ready_reset_n", "eco_fill_ready_reset_a", "eco_fill_ready_reset_b"]
 
 
 def plan_e1_core_state(design, planner, work, yosys, avoid):
