@@ -79,7 +79,7 @@
       "+test=stalls +seed=1",
       "+test=sparse",
       "+test=resets +seed=1",
-      "+test=resets +seed=2",
+      "+test=resets,queue_room,core_port_reset,reset_ready +seed=2",
       "+test=tlast",
       "+test=edges",
       "+test=backtoback",

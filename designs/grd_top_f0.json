@@ -81,7 +81,7 @@
       "+test=stalls +seed=1",
       "+test=sparse,parity_init",
       "+test=resets +seed=1",
-      "+test=resets +seed=2",
+      "+test=resets,queue_room,core_port_reset,reset_ready +seed=2",
       "+test=tlast,parity_partial",
       "+test=edges,parity_inject",
       "+test=backtoback,parity_bounds",

@@ -309,3 +309,27 @@ fails = "bench:run/test=halo,saturation,e1_resets"
 [[fault]]
 patch = "$build/e1/faults/e1_fault_weighted_tap_missing.patch"
 fails = "bench:run/test=halo,saturation,e1_resets"
+
+# The queue's room counting a word in every cycle in which smp_ready is high, taken or not, so
+# smp_ready toggles while 63 words are held.
+[[fault]]
+patch = "$build/e1/faults/e1_fault_queue_room_ready.patch"
+fails = "bench:run/test=resets,queue_room,core_port_reset,reset_ready,seed=2"
+
+# smp_ready cleared with the queue, one edge after the queue enters reset, so a word is taken on
+# the edge at which the queue clears.
+[[fault]]
+patch = "$build/e1/faults/e1_fault_sample_ready_reset.patch"
+fails = "bench:run/test=resets,queue_room,core_port_reset,reset_ready,seed=2"
+
+# The fill port entering reset with the core, so fill_tready falls one edge later and a beat is
+# taken on the edge at which the fill controller clears.
+[[fault]]
+patch = "$build/e1/faults/e1_fault_fill_ready_reset.patch"
+fails = "bench:run/test=resets,queue_room,core_port_reset,reset_ready,seed=2"
+
+# The register port's copy of the core state cleared to "in reset" by reg_rst_n, so CORE reads 1
+# after a register port reset alone.
+[[fault]]
+patch = "$build/e1/faults/e1_fault_core_state_sync.patch"
+fails = "bench:run/test=resets,queue_room,core_port_reset,reset_ready,seed=2"
