@@ -2,10 +2,32 @@ Open items
 ==========
 
 These targets stay open, or are not covered by the runs of the current
-release (1.4) and of derivative F0, which is signed off level by level and
+release (1.4) and of E1 and F0 as signed off level by level since, which are
 not yet released. The pending list of sign-off (``signoff/pending``) is empty,
 and it takes rows of sign-off checks alone, so none of these has a row
 there.
+
+SLVT share
+----------
+
+- The tops of D0 (28.8%), E0 and E1 (30.2%) are over the 25% cap on SLVT
+  cells in their final layouts, and ``check-routed-grd_top`` fails for
+  them; every other level of every stepping is under it, F0's top at 19.0%
+  (`ready-mends <../runs/ready-mends.rst>`__). Their placed cells were at
+  11.5% and 7.9%: timing repair after the clock tree may swap cells to SLVT
+  with no bound on the share, and the clock trees are built of SLVT
+  buffers. D0's and E0's layouts are released and E1 keeps E0's cells, so the
+  three stay as misses. A new layout needs repair with ``-skip_vt_swap``
+  after placement, or a bound on the share, to mend it.
+
+Ready and CORE timing in A0 to E0
+---------------------------------
+
+- A0 to E0 keep the three points that E1 mends (the interface, section
+  Stepping E1): ``smp_ready`` can drop for a cycle while 63 words are held,
+  a word or beat can be taken on the edge at which the core clears, and
+  ``CORE`` reads 1 for about four ``reg_clk`` cycles after a register port
+  reset alone. Their RTL and layouts are released and stay as they are.
 
 Global route overflow
 ---------------------
@@ -34,11 +56,12 @@ Global route overflow
   free tracks left; its run record gave 0 for the earlier run e0-4
   (`e0-first-layout <../runs/e0-first-layout.rst>`__). Detailed routing
   closes it with no marker. The target stays open.
-- F0's top ends global route with 2 tracks over the adjusted capacity, in the
-  gap between slices 0 and 1 beside a VSS landing strap. A wider placement
-  clearance beside the landing straps (1.0 um against E0's 0.75 um) cleared
-  that spot but left 1 track in the band under slice 1's pins, so F0 keeps
-  E0's settings; detailed routing closes it with no marker (`f0-first-layout
+- F0's top ends global route with 4 tracks over the adjusted capacity since
+  its RTL took the ready mends (run f0-7; 2 before, in the gap between
+  slices 0 and 1 beside a VSS landing strap). A wider placement clearance
+  beside the landing straps (1.0 um against E0's 0.75 um) cleared that spot
+  but left 1 track in the band under slice 1's pins, so F0 keeps E0's
+  settings; detailed routing closes it with no marker (`f0-first-layout
   <../runs/f0-first-layout.rst>`__). The target stays open.
 
 Hold margins
@@ -85,9 +108,9 @@ Not covered by the runs
 Stepping E1
 -----------
 
-- E1's kernel keeps E0's hold of +4.5 ps at FF, and its top's setup at SS
-  fell from +70.9 to +60.4 ps on E0's path into the z stage's sum, whose
-  weighted-plane select now also drives a spare NAND (run e1-8).
+- E1's kernel setup at SS fell from +41.9 ps (E0) to +25.9 ps, on the
+  kernel's ``rst_n`` input into the queue's ready flop through two spares,
+  and its top's from +70.9 to +58.4 ps (runs e1-10 and e1-11).
 - A script that mutated each of the 29 operator sites on E1's changed lines
   left two survivors, AND in place of OR in the valid of the slice sum's I
   and Q taps. Both are proved equal to the E1 RTL (``make
@@ -110,7 +133,7 @@ Derivative F0
 
 - Release 1.5, the whole ``make signoff`` over A0 to F0 from a clean
   checkout with the release bars, has not been run; F0 is signed off by its
-  own runs f0-1 to f0-3 and its own checks.
+  own runs f0-5 to f0-7 and its own checks, and E1 by e1-10 and e1-11.
 - Besides the two changes of the locked tests that finding F39 names (the
   ``fill_tready`` figure after a core reset and the zeroed buffers), the F0
   bench patch adapts the locked register tests to F0's register map: ``ID``

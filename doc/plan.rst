@@ -418,6 +418,12 @@ Resets
   cycle, two cycles after the synchronizer releases.
 - ``smp_ready`` and ``fill_tready`` are low while the core is in reset, so
   no beat or sample is taken before the slices and the kernel are out of it.
+  From E1 on they are also low in the cycle that ends with the core's first
+  reset edge: the queue's ready flop clears from the kernel's ``rst_n`` and
+  the fill controller from the AND of the top's two reset flops, a cycle
+  ahead of the logic behind them, and both leave reset with that logic.
+- From E1 on, ``CORE``'s synchronizer on ``reg_clk`` has no reset, so a
+  register port reset leaves it following the core.
 - The crossing's core half (request capture, acknowledge, read data hold) is
   reset by ``reg_rst_n`` synchronized into ``clk`` and never by ``rst_n``. A
   core reset alone therefore leaves a register access in flight intact, and

@@ -8,7 +8,7 @@ the top and the slices unchanged. C0 is the 1.12 GHz grade (892 ps), which
 carries B1's function and is laid out anew on every layer in A0's outlines
 and with A0's pins. D0 adds gated memory clocks to C0. Derivative E0 is D0
 laid out anew in an outline 13.7% smaller. E1 is a metal-only respin of E0,
-now being built.
+and derivative F0 is E1 with parity-protected tile buffers.
 
 RTL of each stepping
 --------------------
@@ -18,8 +18,9 @@ build folder (``make b1-rtl``); ``rtl/`` stays A0. C0's RTL is B1's, with no
 patch of its own (``make c0-rtl``). D0's RTL is B1's with the clock gate patch
 of ``steppings/`` (``make d0-rtl``). E0's RTL is D0's, made in its own folder
 (``make e0-rtl``). E1's RTL is E0's with the E1 patches of ``eco/`` (late
-release, saturation flag, revision), made with a copy of the bench in
-``build/e1`` (``make e1-rtl``).
+release, saturation flag, revision, and the sample ready, fill ready and
+core state mends), made with a copy of the bench in ``build/e1`` (``make
+e1-rtl``).
 
 The RTL was frozen at commit ecc18c4. After it, an RTL change needs a reason
 from a sign-off report, a review or a failing test, and two have been made:
@@ -164,27 +165,41 @@ Stepping E1
 
 E1 is E0 respun in metal: ``CFG.LATE_RELEASE``, ``STATUS.SAT`` and ``ID``
 0x4752_4402, on E0's spare cells alone (see the plan's Stepping E1 and the
-interface's). Its RTL and a copy of the bench with E1's tests are made in
-``build/e1`` (``make e1-rtl``), and ``rtl/``, ``steppings/``, ``tb/`` and
-E0's build stay as they are.
+interface's). It also mends three points at the ports, which A0 to E0 keep
+(the interface, section Stepping E1):
+
+- ``smp_ready`` counts the word taken in the cycle, not every cycle in which
+  it is high, so it stays high while 63 words are held.
+- ``smp_ready`` and ``fill_tready`` are cleared a cycle ahead of the logic
+  behind them, from the kernel's ``rst_n`` and the top's partition reset, so
+  no word or beat is taken on the edge at which that logic clears. The fill
+  controller takes the AND of the core and partition resets; the queue's
+  ready flop takes the kernel's ``rst_n`` in its D.
+- ``CORE``'s synchronizer is not cleared by ``reg_rst_n``, so ``CORE`` reads
+  the core's state in the first access after a register port reset.
+
+Its RTL and a copy of the bench with E1's tests are made in ``build/e1``
+(``make e1-rtl``), and ``rtl/``, ``steppings/``, ``tb/`` and E0's build stay
+as they are.
 
 - ``make e1-layout`` plans the changes on E0's routed kernel and top, wires
   the spares, routes the touched nets and writes the GDS, the kernel's views
   and the reference synthesis of each level. The slice is E0's folder.
-- The kernel's change took 27 gates and 2 flops, the top's ``SAT`` 29 gates
-  and 3 flops and ``ID`` 4 gates (``make check-eco-e1``). The run record
+- The kernel's changes took 27 gates and 2 flops (``LATE_RELEASE``) and 4
+  gates (sample ready), the top's 29 gates and 3 flops (``SAT``), 4 gates
+  (``ID``), 4 gates (fill ready) and 1 gate (core state) (``make
+  check-eco-e1``). The run record
   `E1 ECO <../runs/e1-first-eco.rst>`__ gives the six plans that ``SAT`` took
   to meet the slice sum's timing.
-- Sign-off (runs e1-7 and e1-8) found no cell added, removed, resized or
+- Sign-off (runs e1-10 and e1-11) found no cell added, removed, resized or
   moved against E0 and the clock trees unchanged, and the base-layer XOR
-  against E0 is empty at both levels (``make check-xor-e1``). The new V1
-  access points add 27 M1 shapes in the kernel and 180 in the top, all
-  inside E0's M1.
+  against E0 is empty at both levels (``make check-xor-e1``).
 - ``make e1-images`` draws the routed E1 top and the kernel's placement into
   ``doc/e1/``.
-- The top's setup slack at SS fell from +70.9 to +60.4 ps, on E0's path into
-  the z stage's sum, whose weighted-plane select now also drives a spare
-  NAND.
+- Against E0, the top's setup slack at SS fell from +70.9 to +58.4 ps, and
+  the kernel's from +41.9 to +25.9 ps, on the kernel's ``rst_n`` into the
+  queue's ready flop through two spares (`ready-mends
+  <../runs/ready-mends.rst>`__).
 
 Derivative F0
 -------------
@@ -195,7 +210,8 @@ RTL is E1's with the two patches of ``steppings/`` and its bench E1's with
 ``steppings/f0_bench.patch``, both made in ``build/f0`` (``make f0-rtl``);
 A0 to E1 and their builds stay as they are.
 
-- ``make f0-layout`` builds every level to GDS and views. The kernel keeps
+- ``make f0-layout`` builds every level to GDS and views, from the E1 RTL
+  with its ready and ``CORE`` mends (runs f0-5 to f0-7). The kernel keeps
   E0's floorplan, the slices are sized from the top's die area goal (66.69
   um wide) and the top takes E0's pins in their order (359.802 x 117.45 um).
 - ``make bench-f0`` runs the F0 bench on the F0 RTL (about 80 s): the twelve

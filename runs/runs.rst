@@ -877,3 +877,69 @@ are estimates.
      - n/a
      - 42,259
      - not kept: the overflow moved, and did not reach zero
+   * - e0-6
+     - 59a4b3e
+     - grd_slice_e0
+     - signoff run (-j 3), the slice that E1 keeps
+     - +37.5
+     - 0
+     - +7.0
+     - 0
+     - 0 router, deck pass
+     - 6,531
+     - SIGNOFF PASS; the recorded figures held
+   * - e1-10
+     - 59a4b3e
+     - grd_kernel_e1
+     - signoff run --record (-j 3)
+     - +25.9
+     - 0
+     - +5.4
+     - E0's
+     - 0 router, deck pass
+     - 8,124
+     - SIGNOFF PASS; power 18.34 mW; IR 0.31 / 0.26%; 70 nets rerouted, no cell changed (ready-mends)
+   * - e1-11
+     - 59a4b3e
+     - grd_top_e1
+     - signoff run --record (-j 5)
+     - +58.4
+     - 0
+     - +6.8
+     - E0's
+     - 0 router, deck pass
+     - 40,997
+     - SIGNOFF PASS; power 138.6 mW; IR 0.67 / 0.53%; 99 nets rerouted; 11 of 11 faults caught (ready-mends)
+   * - f0-5
+     - 59a4b3e
+     - grd_slice_f0
+     - signoff run (-j 3)
+     - +39.7
+     - 0
+     - +6.2
+     - 0
+     - 0 router, deck pass
+     - 6,806
+     - SIGNOFF PASS; the recorded figures held
+   * - f0-6
+     - 59a4b3e
+     - grd_kernel_f0
+     - signoff run --record (-j 3)
+     - +32.5
+     - 0
+     - +6.2
+     - 0
+     - 0 router, deck pass
+     - 8,124 (E0's floorplan)
+     - SIGNOFF PASS; power 18.16 mW; IR 0.30 / 0.26% (ready-mends)
+   * - f0-7
+     - 59a4b3e
+     - grd_top_f0
+     - signoff run --record (-j 5)
+     - +45.9
+     - 0
+     - +5.8
+     - 4 (open)
+     - 0 router, deck pass
+     - 42,259
+     - SIGNOFF PASS; power 144.22 mW; IR 0.66 / 0.54%; 15 of 15 faults caught; flat +27.2 / +5.3 ps, skew 22.8 / 17.9 ps (ready-mends)

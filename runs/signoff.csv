@@ -126,13 +126,13 @@ grd_kernel_e1,core_area_um2,7928.55
 grd_kernel_e1,die_area_um2,8123.57
 grd_kernel_e1,excepted_endpoints,0
 grd_kernel_e1,exceptions,2
-grd_kernel_e1,hold_slack_ns,0.004511
+grd_kernel_e1,hold_slack_ns,0.005354
 grd_kernel_e1,period_ns,0.892
-grd_kernel_e1,power_mw,18.3431
-grd_kernel_e1,setup_slack_ns,0.041932
-grd_kernel_e1,synth_cells,9297
+grd_kernel_e1,power_mw,18.3437
+grd_kernel_e1,setup_slack_ns,0.025852
+grd_kernel_e1,synth_cells,9268
 grd_kernel_e1,timed_endpoints,10058
-grd_kernel_e1,wire_length_um,99744.2
+grd_kernel_e1,wire_length_um,99865.8
 grd_kernel_f0,bench_cycles,9536
 grd_kernel_f0,bench_issue_gap_2d_max,6
 grd_kernel_f0,bench_issue_gap_2d_min,6
@@ -144,18 +144,18 @@ grd_kernel_f0,bench_latency_3d_max,20
 grd_kernel_f0,bench_latency_3d_min,20
 grd_kernel_f0,bench_samples_per_cycle_2d,1
 grd_kernel_f0,bench_samples_per_cycle_3d,0.25
-grd_kernel_f0,cell_area_um2,1721.14
+grd_kernel_f0,cell_area_um2,1707.16
 grd_kernel_f0,core_area_um2,7928.55
 grd_kernel_f0,die_area_um2,8123.57
 grd_kernel_f0,excepted_endpoints,0
 grd_kernel_f0,exceptions,2
-grd_kernel_f0,hold_slack_ns,0.009881
+grd_kernel_f0,hold_slack_ns,0.006164
 grd_kernel_f0,period_ns,0.892
-grd_kernel_f0,power_mw,18.2307
-grd_kernel_f0,setup_slack_ns,0.039729
-grd_kernel_f0,synth_cells,9297
+grd_kernel_f0,power_mw,18.1632
+grd_kernel_f0,setup_slack_ns,0.03248
+grd_kernel_f0,synth_cells,9268
 grd_kernel_f0,timed_endpoints,10062
-grd_kernel_f0,wire_length_um,96784.7
+grd_kernel_f0,wire_length_um,92641.5
 grd_slice,bench_cycles,9120
 grd_slice,bench_latency_2d_max,14
 grd_slice,bench_latency_2d_min,14
@@ -404,15 +404,15 @@ grd_top_e1,core_area_um2,40494
 grd_top_e1,die_area_um2,40996.6
 grd_top_e1,excepted_endpoints,320
 grd_top_e1,exceptions,14
-grd_top_e1,hold_slack_ns,0.00679
+grd_top_e1,hold_slack_ns,0.006804
 grd_top_e1,latency_spread,0
 grd_top_e1,max_delays_ns,10.892
 grd_top_e1,period_ns,0.892
 grd_top_e1,power_mw,138.597
-grd_top_e1,setup_slack_ns,0.060408
-grd_top_e1,synth_cells,4289
+grd_top_e1,setup_slack_ns,0.058415
+grd_top_e1,synth_cells,4318
 grd_top_e1,timed_endpoints,5000
-grd_top_e1,wire_length_um,123457
+grd_top_e1,wire_length_um,123675
 grd_top_f0,bench_cycles,9536
 grd_top_f0,bench_issue_gap_2d_max,6
 grd_top_f0,bench_issue_gap_2d_min,6
@@ -424,17 +424,17 @@ grd_top_f0,bench_latency_3d_max,20
 grd_top_f0,bench_latency_3d_min,20
 grd_top_f0,bench_samples_per_cycle_2d,1
 grd_top_f0,bench_samples_per_cycle_3d,0.25
-grd_top_f0,cell_area_um2,1021.96
+grd_top_f0,cell_area_um2,1019.97
 grd_top_f0,core_area_um2,41744.5
 grd_top_f0,die_area_um2,42258.7
 grd_top_f0,excepted_endpoints,320
 grd_top_f0,exceptions,14
-grd_top_f0,hold_slack_ns,0.006483
+grd_top_f0,hold_slack_ns,0.005829
 grd_top_f0,latency_spread,0
 grd_top_f0,max_delays_ns,10.892
 grd_top_f0,period_ns,0.892
-grd_top_f0,power_mw,144.47
-grd_top_f0,setup_slack_ns,0.060132
-grd_top_f0,synth_cells,4618
+grd_top_f0,power_mw,144.221
+grd_top_f0,setup_slack_ns,0.045907
+grd_top_f0,synth_cells,4578
 grd_top_f0,timed_endpoints,5296
-grd_top_f0,wire_length_um,125170
+grd_top_f0,wire_length_um,123574
