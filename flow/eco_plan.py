@@ -723,7 +723,7 @@ def nearest_either(design, values, space, target, point, what, avoid=()):
     return min(sorted(candidates), key=distance)
 
 
-def plan_e1_sample_ready(design, planner, work, yosys, avoid):
+def plan_e1_sample_ready(design, planner, work, yosys):
     """smp_ready counts the word taken in the cycle, and its flop clears with the kernel's rst_n,
     a cycle ahead of the queue."""
     change = {"name": "sample_ready", "edits": [], "rewires": [], "flops": []}
@@ -857,7 +857,7 @@ def plan_e1_kernel(design, planner, work, yosys):
     plan["changes"].append(change)
 
     # SAMPLE READY
-    ready, ready_nets = plan_e1_sample_ready(design, planner, work, yosys, set(t.inputs.values()))
+    ready, ready_nets = plan_e1_sample_ready(design, planner, work, yosys)
     plan["changes"].append(ready)
     return plan, [root, "eco_late_release_d", "eco_late_release_copy_d", "eco_late_release_read"] + ready_nets
 
