@@ -170,9 +170,11 @@ Own checks
   the plan's 64.5% and 59.1%; the top 40,997 um2 against 41,000, aspect
   2.97, spine 42 rows (11.34 um), gaps 2.00 to 2.06 um; no macro-free 40 um
   window in the slice, 14 in the kernel, each with every spare kind.
-- Routed layout checks: SLVT and spares at every level (spares 2.37% slice,
-  2.01% kernel, 2.19% top of the routed cells), 14 M7 bands over the new
-  width with no top shape in them.
+- Routed layout checks: spares at every level (2.37% slice, 2.01% kernel,
+  2.19% top of the routed cells), 14 M7 bands over the new width with no top
+  shape in them. These checks did not measure the SLVT share then; on the
+  final cells it is 30.2% in the top, over the cap (`ready-mends
+  <ready-mends.rst>`__).
 - ``make e0-checks``: 12 of 12 passed (reset, reset assertion, crossing,
   scan flush of all 29 chains in the routed netlists, chain rules, layout
   targets).
